@@ -1,0 +1,502 @@
+rxsync interface
+================
+
+This document gives what you see at the ports and registers of ``rxsync``
+and of its partition ``rxsync_lane``, fully enough to verify the block from.
+The function behind it is in the specification (rxsync specification,
+Algorithm).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.1 GHz
+   * - ``clk_sample``
+     - in
+     - 1
+     -
+     - sample clock, 320 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - none
+     - core reset, active low
+   * - ``rst_sample_n``
+     - in
+     - 1
+     - none
+     - sample reset, active low
+   * - ``rx0_valid`` .. ``rx3_valid``
+     - in
+     - 1
+     - ``clk_sample``
+     - sample valid, the same in every chain
+   * - ``rx0_data`` .. ``rx3_data``
+     - in
+     - 24
+     - ``clk_sample``
+     - I in 23:12, Q in 11:0, two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - output word valid
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - demodulator takes the word
+   * - ``out_data``
+     - out
+     - 96
+     - ``clk_core``
+     - chain k in bits 24k+23 to 24k, I above Q
+   * - ``out_first``
+     - out
+     - 1
+     - ``clk_core``
+     - word is the first sample of a stream
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk_core``
+     - word is the last sample of a stream
+   * - ``sb_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - sideband word valid
+   * - ``sb_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - demodulator takes the sideband word
+   * - ``sb_data``
+     - out
+     - 48
+     - ``clk_core``
+     - start and end words, see Sideband
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - none
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB4
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - byte strobes
+   * - ``pprot``
+     - in
+     - 3
+     - ``pclk``
+     - ignored
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - access complete
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - access failed
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - all
+     - reset synchronizers bypassed, held 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 19
+     - all
+     - chain inputs, see Scan
+   * - ``scan_out``
+     - out
+     - 19
+     - all
+     - chain outputs
+
+Output stream
+-------------
+
+``out_valid`` and ``out_ready`` follow the usual valid and ready rule: a word
+is taken in a cycle in which both are high, and once ``out_valid`` is high,
+the word and its markers stay unchanged until taken. ``out_data`` holds
+output sample m of the four chains (rxsync specification, Algorithm).
+``out_first`` is set on sample 0 of each stream. ``out_last`` is set on the
+final sample when the stream ends by a stop or by STREAM_LEN: after a stop,
+the next read-out step is the stream's last. A stream that ends by a ring
+overrun or a flush (sample reset or sample FIFO overflow) has no word with
+``out_last``; its end word on the sideband gives the reason and the number
+of samples sent.
+
+When a new start is decided, every word still in the output FIFO is
+discarded, except the word shown on ``out_data`` while ``out_valid`` is high,
+which stays until taken. The new stream's first word follows it. With
+``out_ready`` held high, the first word of a stream appears at most 30 core
+cycles after the combined fine-CFO sum is registered.
+
+Read-out runs at one word every three core cycles while the ring holds unread
+samples and the output FIFO (512 words) has room. If ``out_ready`` stays low
+until the ring would be overrun (1,536 samples unread), the stream ends with
+an end word of reason overrun, RING_OVR is set, and the control re-arms.
+
+Sideband
+--------
+
+Each stream gives two sideband words, in order: a start word when the start
+is decided, and an end word when the stream ends. ``sb_valid`` and
+``sb_ready`` follow the valid and ready rule. The sideband holds one word; a
+word that finds it still full is dropped and STATUS.SB_DROP is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Start word (bit 47 = 0)
+     - End word (bit 47 = 1)
+   * - 47
+     - 0
+     - 1
+   * - 46:45
+     - 0
+     - reason: 0 stop, 1 STREAM_LEN, 2 ring overrun, 3 flush
+   * - 44:42
+     - 0
+     - 0
+   * - 41:24
+     - theta, the unwrapped fine CFO (18 bits signed, turns over 1,024
+       samples, 2^16 is one turn)
+     - 0
+   * - 23:0
+     - start index: the sample index of output sample 0, counted in sample
+       steps since the last flush
+     - number of output samples of the stream (saturates at 2^24 - 1)
+
+Registers
+---------
+
+APB4, 32 bits, byte addresses. Unlisted addresses read 0 and ignore writes,
+with no error. ``pstrb`` is honoured per byte on RW registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x52585359
+     - constant
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE: the control searches while set. bit 1 STOP: write 1 to
+       end the current stream, reads 0
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0
+     - bits 2:0 STATE (0 idle, 1 search, 2 plateau, 3 LTF search, 4 fine CFO,
+       5 stream); bit 4 STREAMING; bit 8 FIFO_OVF; bit 9 RING_OVR; bit 10
+       SB_DROP (bits 8 to 10 sticky, write 1 to clear)
+   * - 0x00C
+     - THRESH
+     - RW
+     - 0x0000E680
+     - bits 7:0 THRESH_PLATEAU (default 128, 0.5); bits 15:8 THRESH_EDGE
+       (default 230, 0.9)
+   * - 0x010
+     - MIN_POWER
+     - RW
+     - 0x00000100
+     - bits 23:0, least Rc for the plateau test, in units of R bits 31:8
+   * - 0x014
+     - REF_OFFSET
+     - RW
+     - model's choice
+     - bits 9:0, offset of the reference into the long symbol
+   * - 0x018
+     - WINDOW
+     - RW
+     - 64
+     - bits 6:0, half-width of the peak search, 1 to 127
+   * - 0x01C
+     - BACKOFF
+     - RW
+     - 16
+     - bits 6:0; a write above 64 stores 64
+   * - 0x020
+     - STREAM_LEN
+     - RW
+     - 0
+     - bits 23:0, samples per stream; 0 runs until a stop
+   * - 0x024
+     - START
+     - RO
+     - 0
+     - start index of the last decided stream
+   * - 0x028
+     - CFO
+     - RO
+     - 0
+     - theta of the last decided stream, sign-extended
+   * - 0x02C
+     - COARSE
+     - RO
+     - 0
+     - bits 15:0, coarse angle of the last plateau
+   * - 0x100 + 4w
+     - REF[w]
+     - RW
+     - 0
+     - taps 16w to 16w+15, two bits each (bit 2i: sign of I of tap 16w+i,
+       bit 2i+1: sign of Q); w from 0 to XCORR_TAPS/16 - 1
+
+An APB access takes at least four ``pclk`` cycles, since it crosses to the
+core. ``pslverr`` is set on an access that finds the core in reset; a write
+then changes nothing, a read returns 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A STATUS W1C write in the cycle in which the core sets the same bit
+     - the bit stays set (the set wins)
+   * - STOP written in the cycle in which a start is decided
+     - the stop is ignored; a stop counts only while STREAMING is set
+   * - ENABLE cleared during a stream
+     - acts as a stop, then the control stays idle
+   * - REF, THRESH, WINDOW, REF_OFFSET written while the control runs
+     - taken at once; results of the packet in progress are then undefined,
+       so write them with ENABLE clear
+   * - BACKOFF written while a start is pending
+     - the value in force at the decision is used
+   * - ``out_ready`` low
+     - the output FIFO fills, then read-out waits, then the stream ends by
+       overrun as above
+   * - ``sb_ready`` low
+     - the word waits; a further word is dropped with SB_DROP
+   * - sample FIFO overflow in any lane
+     - all four lanes flushed, FIFO_OVF set, the stream (if any) ends with
+       reason flush, the control returns to search
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Minimum length
+     - Outcome
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - every core register and the control return to their reset values;
+       ``out_valid`` and ``sb_valid`` low; the sample FIFOs' write sides are
+       held flushed (``rx*`` data are dropped); APB accesses end with
+       ``pslverr``; the reference taps read 0
+   * - ``rst_sample_n``
+     - 16 ``clk_sample`` cycles
+     - the sample FIFOs are flushed, the control returns to search, a
+       running stream ends with reason flush; registers keep their values
+   * - ``presetn``
+     - 16 ``pclk`` cycles
+     - an APB access in flight is abandoned; the core completes a write that
+       had already crossed, whole, or drops it; registers keep their values
+
+The lengths are counted after the clock of the reset's own domain is running.
+Each covers the two-stage synchronizer, the distribution stages to the lanes,
+the handshake across the domain boundary and the open clock gates.
+
+Lane ports
+----------
+
+Every lane port is registered at the lane boundary. The top registers each
+gather and broadcast bit on its side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``, ``clk_sample``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``core_reset``
+     - in
+     - 1
+     - ``clk_core``
+     - synchronous reset, active high
+   * - ``sample_reset``
+     - in
+     - 1
+     - ``clk_sample``
+     - synchronous reset of the FIFO write side, active high
+   * - ``rx_valid``, ``rx_data``
+     - in
+     - 1, 24
+     - ``clk_sample``
+     - samples of the chain
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 3, 32
+     - ``clk_core``
+     - REF word write, word ``cfg_addr``
+   * - ``ctrl_frame``
+     - in
+     - 1
+     - ``clk_core``
+     - high in the first cycle of each frame
+   * - ``ctrl_sample``
+     - in
+     - 1
+     - ``clk_core``
+     - with ``ctrl_frame``: a sample step
+   * - ``ctrl_readout``
+     - in
+     - 1
+     - ``clk_core``
+     - with ``ctrl_frame``: a read-out step
+   * - ``ctrl_flush``
+     - in
+     - 1
+     - ``clk_core``
+     - clears the FIFO read side, fill counter, sums and ring pointers
+   * - ``ctrl_fine``
+     - in
+     - 1
+     - ``clk_core``
+     - with a sample step: the sample is in the fine-CFO window
+   * - ``ctrl_start``, ``ctrl_read_start``
+     - in
+     - 1, 11
+     - ``clk_core``
+     - with ``ctrl_frame``: set the ring read pointer to sample
+       ``ctrl_read_start`` (mod 1,536)
+   * - ``ctrl_cos``, ``ctrl_sin``
+     - in
+     - 12, 12
+     - ``clk_core``
+     - with a read-out step: rotation of that sample
+   * - ``corr_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - one cycle for each sample step, at a fixed latency
+   * - ``corr_p_i``, ``corr_p_q``, ``corr_r``
+     - out
+     - 24 each
+     - ``clk_core``
+     - P and R of the sample, held until the next ``corr_valid``
+   * - ``corr_x``
+     - out
+     - 24
+     - ``clk_core``
+     - cross-correlation power of the sample
+   * - ``corr_f_i``, ``corr_f_q``
+     - out
+     - 24 each
+     - ``clk_core``
+     - fine-CFO sum over the window so far; cleared by a sample step
+       outside the window
+   * - ``corr_level``
+     - out
+     - 5
+     - ``clk_core``
+     - FIFO level seen from the core, 0 to 16, never above the true level
+   * - ``corr_overflow``
+     - out
+     - 1
+     - ``clk_core``
+     - the FIFO dropped a sample since the last flush
+   * - ``derot_valid``, ``derot_data``
+     - out
+     - 1, 24
+     - ``clk_core``
+     - derotated sample of each read-out step, at a fixed latency
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - all
+     - scan
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - all
+     - chains: 0 to 2 ``clk_core``, 3 ``clk_sample``
+
+Scan
+----
+
+Chains 0 to 2 of the top are its own (two ``clk_core``, one ``pclk``). Lane k
+takes chains 3 + 4k to 6 + 4k. In ``shift`` mode every port has 5 ns each
+way. ``test_mode`` is held 0 in ``func``.
+
+Pin order
+---------
+
+South edge, west to east: ``rx0_*``, under lane 0; ``rx1_*`` under lane 1;
+then ``clk_sample``, ``clk_core``, ``out_*`` and ``sb_*`` at the centre; then
+``rx2_*`` and ``rx3_*`` under lanes 2 and 3. Within each group, bits run from
+the valid to data bit 0 upward, west to east. North edge, west to east: the
+resets, APB, then ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``.
+East and west have no pins.

@@ -1,0 +1,353 @@
+rxsync specification
+====================
+
+rxsync is the L-STF/L-LTF synchronizer of a four-chain Wi-Fi 7 client
+receiver with 320 MHz channels. It finds the start of a legacy preamble,
+estimates timing and carrier frequency offset (CFO) on the L-STF, refines both
+on the L-LTF, and streams time-aligned, derotated samples of all four chains
+to the demodulator. It is built on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C.
+
+The ports and registers that you see from outside are specified in the
+interface document (Interface, all sections). This document gives the
+function, the numbers behind it, the floorplan and the clocking.
+
+Levels
+------
+
+Each receive chain has its own hardened partition, ``rxsync_lane``, placed
+four times as ``u_lane0`` to ``u_lane3``. The top level, ``rxsync``, combines
+the chains, decides timing and CFO, and drives the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Own cells (estimate)
+     - SRAMs
+     - Routing layers
+   * - ``rxsync_lane``
+     - 4
+     - 24,000
+     - 5
+     - M1 to M5
+   * - ``rxsync``
+     - 1
+     - 17,000
+     - 3
+     - signals to M7, power on M8 and M9
+
+The block holds about 113,000 placed cells and 23 SRAMs. The cross-correlator
+length ``XCORR_TAPS`` in ``rxsync_pkg`` is the sizing parameter (48 to 96). It
+is set once after the first synthesis (see Sizing). Throughput does not
+depend on it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Contents
+   * - core
+     - ``clk_core``
+     - 0.909 ns
+     - 10 ns
+     - all processing, every SRAM, the register file
+   * - sample
+     - ``clk_sample``
+     - 3.125 ns
+     - 10 ns
+     - write side of each lane's sample FIFO
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB4 front end
+
+The three clocks are asynchronous to each other. Every crossing is a
+synchronizer, a Gray-coded pointer or a request and acknowledge pair, and is
+bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of at
+most 0.9 ns with ``set_false_path -hold``. No clock groups and no multicycle
+paths are used. Setup uncertainty is 30 ps and hold uncertainty 8 ps in every
+clock, with 5% OCV derates, early and late, on cells and nets.
+
+Resets
+------
+
+Each domain has its own reset pin: ``rst_core_n``, ``rst_sample_n`` and
+``presetn``, all active low and asynchronous to every clock. Each is
+synchronized once, in the top, by a reset synchronizer (the only flops
+without scan). From there each reset is distributed as a registered
+synchronous reset through the same number of flop stages to every lane, so
+that all four lanes leave reset on the same edge. Functional flops have a
+synchronous reset or none, because the kit's scan flop has no asynchronous
+reset. In ``test_mode`` each synchronizer output is replaced by its reset pin.
+
+A clock gate is open while its domain is in reset, so every gated flop sees
+the reset edges. The outcome of each reset alone, and its minimum length, are
+given in the interface document (Interface, Resets).
+
+Data flow
+---------
+
+Samples arrive at 320 MS/s on each chain, with the four ``rx*_valid``
+asserted in the same ``clk_sample`` cycles. Each lane writes them into its own
+sample FIFO. The core works in frames of three core cycles (366.7 MHz). The
+top's frame sequencer counts the frames and broadcasts them to the lanes, so
+the lanes run in lock-step.
+
+Sample steps
+  A frame carries a sample step when every lane reports at least three
+  samples in its FIFO. The threshold covers the four cycles between a lane's
+  level and the step that it causes. In a sample step each lane pops one
+  sample r(n), so sample n is processed in the same cycles in every lane.
+
+Read-out steps
+  A frame also carries a read-out step whenever the ring holds unread samples
+  of the current stream and the output FIFO has room, whether or not a
+  sample arrived. Read-out therefore runs at one sample per frame, faster
+  than arrival, and the backlog that builds up during the decision drains.
+
+Flush
+  An overflow of any lane's sample FIFO flushes all four lanes, returns the
+  control to search and sets a status bit. A sample reset does the same.
+
+Frame schedule and SRAM accesses
+--------------------------------
+
+Every SRAM is single-ported and has at most two accesses in a frame, in
+different cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Macro
+     - Accesses in a frame
+   * - lane delay line
+     - ``fakeram7_256x32``
+     - read r(n-256), then write r(n), at address n mod 256
+   * - lane power and product history
+     - ``fakeram_256x64``
+     - read the entry of n-256, then write that of n, at address n mod 256
+   * - lane ring, three banks
+     - ``fakeram_256x64``
+     - one write every second sample step, one read every second read-out
+       step or every second sample of the fine-CFO window
+   * - top metric history
+     - ``fakeram_256x64``
+     - write the entry of n; during the backward search, one read a frame
+   * - top output FIFO, two banks
+     - ``fakeram_256x128``
+     - one write a frame into one bank, one read a frame from either bank
+
+After a flush, a fill counter in each lane forces both the delayed sample and
+the history term to zero until 256 samples have been written, so stale or
+unknown SRAM contents never enter the sums. The top's metric history is only
+read at entries written since the flush, and the ring is only read at
+samples written since the flush.
+
+Algorithm
+---------
+
+All samples are 12-bit two's complement I and Q. The text below gives the
+quantities at the lane boundary exactly. The reference model (model/) follows
+it in floating point except where a width is stated, and the testbench judges
+the results with the tolerances given in Verification.
+
+Autocorrelation (lane)
+  For each sample n, d(n) = r(n-256) from the delay line (zero while the fill
+  counter is below 256). The product is c(n) = r(n) conj(d(n)), with
+  c_I = r_I d_I + r_Q d_Q and c_Q = r_Q d_I - r_I d_Q (25 bits), and the
+  power is e(n) = r_I^2 + r_Q^2 (24 bits, unsigned). The stored terms are
+  c_I and c_Q shifted right by 5 (20 bits each, arithmetic) and e (24 bits),
+  one 64-bit history word. The running sums add the stored terms of n and
+  subtract those of n-256 read from the history (zero while the fill counter
+  is below 256), so the sums never drift: P is 28 bits signed per component
+  and R 32 bits unsigned. The lane presents P_I and P_Q bits 27 to 4 and R
+  bits 31 to 8 (24 bits each).
+
+Plateau and coarse timing (top)
+  The top sums the four lanes: Pc = sum P, Rc = sum R. The sample n is in the
+  plateau when Rc(n) >= MIN_POWER and |Pc(n)|^2 >= (THRESH_PLATEAU / 256)
+  Rc(n)^2, computed with at least 16 significant bits of each term. The
+  history stores Pc and Rc of every sample. After at least 512 plateau
+  samples in a row, the first sample below the plateau test is the fall.
+  From the fall, the control reads the history backward (at most 255
+  entries) and takes as the edge E the latest sample whose metric passes
+  the higher test with THRESH_EDGE in place of THRESH_PLATEAU. In the L-STF
+  the metric falls as (1 - j/256)^2 for j samples after its end, so E lies
+  about 13 samples after the true end at the default THRESH_EDGE of 230.
+
+Coarse CFO (top)
+  The coarse angle is the angle of Pc(E), by the CORDIC, as a 16-bit
+  fraction of a turn. It is the CFO phase over 256 samples.
+
+Cross-correlation and fine timing (lane and top)
+  The reference is ``XCORR_TAPS`` sign-quantized samples of the L-LTF symbol,
+  from the offset REF_OFFSET into the symbol. Tap t holds two bits, the signs
+  of I and Q of the reference sample (bit set means negative), so that
+  c_t = (+-1) + j(+-1). Each lane computes
+  X(n) = sum over t of r(n - XCORR_TAPS + 1 + t) conj(c_t), in full
+  precision, and its power |X|^2 shifted right by 14 and saturated to
+  24 bits. The top sums the four powers. The expected peak lies at
+  T1 + REF_OFFSET + XCORR_TAPS - 1, where T1 is the first sample of the
+  first long symbol, and about E + 499 + REF_OFFSET + XCORR_TAPS - 1 from
+  the coarse edge. The search window is centred at
+  E + 512 - 13 + REF_OFFSET + XCORR_TAPS - 1 with a half-width of WINDOW
+  samples (default 64). The peak tracker compares and captures the
+  combined power and its sample index in one cycle, and the peak is
+  confirmed when the window closes. The decided T1 is the peak index less
+  REF_OFFSET + XCORR_TAPS - 1.
+
+Fine CFO (lane and top)
+  Over the first 384 samples of the second long symbol (T2 = T1 + 1024),
+  each lane sums r(n) conj(r(n-1024)), reading r(n-1024) from the ring, in
+  34 bits per component, and presents bits 33 to 10. The top sums the four
+  lanes, takes the angle by the CORDIC (16-bit fraction of a turn, the CFO
+  phase over 1,024 samples) and unwraps it against four times the coarse
+  angle: the result theta is the fine angle plus the whole number of turns
+  that brings it nearest to four times the coarse angle (18 bits signed).
+  The phase advance per sample is theta / 1024 turns.
+
+Start and derotation (top and lane)
+  The first output sample is T1 - BACKOFF. Output sample m (from 0) of each
+  chain is r(T1 - BACKOFF + m) multiplied by exp(-j phi(m)), with
+  phi(m) = m theta / 1024 turns. The NCO keeps phi in 26 bits of a turn and
+  the CORDIC rotates its top 16 bits into cos and sin (12 bits, 1.0 is
+  2047). phi(0) is zero, because a constant phase is taken up by the
+  demodulator's channel estimate, so the first sample needs no rotation.
+  Each lane computes y_I = r_I cos + r_Q sin and y_Q = r_Q cos - r_I sin,
+  rounds to 12 bits and saturates.
+
+Streaming and re-arm (top)
+  After the start, the lanes stream derotated samples until software writes
+  a stop, STREAM_LEN samples have been sent, or the ring would be overrun.
+  The control then re-arms and searches again. The backlog of about 1,450
+  samples at the start drains at one sample a frame against 0.873 samples
+  a frame arriving, in about 11,000 output samples.
+
+Ring depth budget
+-----------------
+
+The ring must still hold the first output sample when it is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Samples
+   * - T1 to the end of the fine-CFO window (1,024 + 384)
+     - 1,408
+   * - back-off, largest
+     - 64
+   * - start latency (30 cycles)
+     - 10
+   * - margin
+     - 54
+   * - ring depth
+     - 1,536
+
+BACKOFF saturates at 64 for that reason.
+
+Start latency
+-------------
+
+The loop from the confirmed peak and fine CFO to the first derotated sample
+at ``out_data`` has at most 30 core cycles. The count starts in the cycle in
+which the combined fine-CFO sum is registered with the peak already
+confirmed, and ends in the cycle in which ``out_valid`` first shows the
+stream's first sample. The CORDIC does two iterations a cycle (16 iterations
+in 8 cycles), which fits at SS only in SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, second output sample
+     - Cycles
+   * - vectoring of the fine sum
+     - 8
+   * - unwrap and phase increment
+     - 1
+   * - NCO phase of the second sample
+     - 1
+   * - rotation to cos and sin
+     - 8
+   * - broadcast to the lanes (top flop, lane input flop)
+     - 2
+   * - derotation multiply and rounding
+     - 2
+   * - gather to the top (lane output flop, top flop)
+     - 2
+   * - alignment FIFO bypass and output register
+     - 2
+   * - second sample at ``out_data``
+     - 26
+   * - first sample at ``out_data``, one frame earlier
+     - 23
+
+That leaves seven cycles for the implementation. The ring read of the first
+sample is issued in the first cycle and runs in parallel with the CORDIC.
+
+Sizing
+------
+
+The first synthesis at ``XCORR_TAPS`` = 64 sets the cell counts; the value
+nearest 24,000 cells a lane is then kept. The lane outline follows from 53%
+starting utilization (cell and macro area over core area), near-square. The
+die is four lanes in a row with 12 um channels and a band for the top along
+the north edge, about 2.4:1.
+
+Floorplan
+---------
+
+The four lanes stand in a row along the south edge, lane 0 in the west, with
+12 um channels between them and 4 um to the south edge. The top's logic lies
+in a band along the north. The combiner, peak tracker, CORDIC and control sit
+at the band's centre, equidistant from the lanes, with the metric-history
+SRAM next to the combiner. The two 256x128 output SRAMs (84 um high) stand at
+the centre of the band above the channel between lanes 1 and 2. The APB front
+end and register file sit at the north edge. The top routes over the lanes on
+M6 and M7.
+
+In each lane, the five SRAMs stand in one row along the north edge, in pairs
+mirrored face to face around shared pin channels of about 8 um (all their
+pins are on one 42 um side), with no rotation. The lane's ``rx_*`` pins are
+on its south edge and every other pin on its north edge, crossing the SRAM
+row on M5.
+
+Power
+-----
+
+The lane's grid is M1 and M2 rails with M5 straps, and its supply pins are
+its M5 straps. The top's grid adds M8 and M9 straps over the whole die and
+connects them to the lanes' M5 pins and to the band's rails. The chip's grid
+feeds the block's M9 straps at points 50 um apart along each strap, and these
+are the sign-off sources. Static IR drop is at most 0.5% in a lane and 2.0%
+at the top, 2.5% together. SRAM power is taken as 4 mW for a 256x32 or
+256x64 and 7 mW for a 256x128 (estimates).
+
+The lane's IR sources are placed only where the top's M8 straps cross its M5
+straps, so that the drop along M5 counts in the lane's 0.5%. The M8 strap
+positions over the lanes are therefore fixed in this plan and used by both
+levels.
+
+Scan
+----
+
+Full scan uses one clock domain a chain: three ``clk_core`` chains and one
+``clk_sample`` chain in each lane, two ``clk_core`` chains and one ``pclk``
+chain in the top, 19 chains in all, reaching the north edge. Clock gates are
+the kit's ICG behind the ``clock_gate`` wrapper, with SE on ``scan_en``. No
+chain ends on a synchronizer's first stage.
+
+Vt policy
+---------
+
+LVT is the base Vt. SLVT is used only where timing needs it, such as the
+CORDIC, at most 28% of the cells at each level.
