@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each row below is a
+failing case that they showed, with the fix now in the specification and the
+test or run that covers it. Rows S1 and S2 come from a second reading of the
+plan and the requirements, in which nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Read-out tied to sample arrival ran at 3.44 core cycles a sample, so
+       the 1,434-sample backlog at the start never drained and an
+       ``out_ready`` stall of about 100 samples beyond the output FIFO
+       overran the ring.
+     - high
+     - A free-running three-cycle frame. A sample step when every FIFO holds
+       three samples, a read-out step in every frame while a backlog remains
+       and the output FIFO has room.
+     - bench ``workload`` (``FIGURE readout_cycles_per_sample``, goal 3.0);
+       bench ``backpressure`` (drain, overrun outcome)
+   * - R2
+     - Each lane synchronized ``rst_sample_n`` on its own. A release near a
+       ``clk_sample`` edge let lane 3 start one sample after lane 0, so every
+       combined sum and output word paired samples n and n+1.
+     - high
+     - Each reset synchronized once in the top and sent to the lanes as
+       registered synchronous resets of equal depth, one write-side flush,
+       valids in the same cycle, and an overflow in any lane flushes all
+       four.
+     - bench: every output word checked chain by chain against the input at
+       the same index, in every run; bench ``resets`` (release in each phase)
+   * - R3
+     - After a flush only the subtracted history term was zeroed. The new
+       product still read the unwritten delay line, so P went unknown in a
+       four-state simulation and a false plateau could follow a random
+       start.
+     - high
+     - A fill counter zeroes both the delayed sample and the history term
+       until 256 samples are written. The top's history and the ring are
+       read only where written since the flush.
+     - four-state simulation after reset (Poppy); gate-level runs from random
+       and all-ones starts
+   * - R4
+     - A correlator on the first 64 samples of the long symbol peaks at
+       T1 + 63, so taking the peak as T1 started 63 samples late. The 320 MHz
+       L-LTF, sign-quantized, has sidelobes of 0.75 to 1.08 of the main peak
+       at multiples of 16 samples.
+     - high
+     - Reference from a programmable offset chosen in the model for low
+       sidelobes, peak expected at T1 + REF_OFFSET + XCORR_TAPS - 1, window
+       centred there with a half-width of 64 by default.
+     - model's sidelobe table; bench start index against the true T1 in
+       every packet run; bench ``window`` (peak just inside and just
+       outside the window)
+   * - R5
+     - Three CORDIC iterations a cycle need 1.0 to 1.2 ns at SS against about
+       794 ps.
+     - high
+     - Two iterations a cycle in SLVT, 16 iterations in 8 cycles, the first
+       output sample at phase zero; the latency plan is 23 cycles.
+     - placed timing of the top at SS; bench
+       ``FIGURE start_latency_cycles``, goal 30
+   * - R6
+     - A back-off of 128 needed a sample 1,546 samples behind the writer, more
+       than the ring holds, so the stream opened with samples of T2.
+     - medium
+     - BACKOFF saturates at 64, leaving 54 samples of margin.
+     - bench ``late`` (back-off 64, latest decision; a write above 64 reads
+       64)
+   * - R7
+     - A flop behind a clock gate whose enable is cleared by reset never saw
+       the reset edge, so ``derot_valid`` stayed high through a core reset.
+     - medium
+     - The ``clock_gate`` wrapper opens the gate while its domain is in
+       reset, and the minimum reset lengths cover the gated flops.
+     - bench ``resets`` (core reset in mid-stream, every output checked in
+       the first cycle after release); four-state simulation
+   * - R8
+     - Five 42 um SRAMs with pins on one side do not fit along one lane edge
+       in the planned columns; a fifth set behind another has its pins
+       against that macro's blockage.
+     - medium
+     - One row of five along the lane's north edge, mirrored in pairs around
+       shared 8 um pin channels, no rotation (about 99 of 110 um).
+     - floorplan check in CI (macro orientation, pin sides, keep-outs); the
+       lane's global route
+   * - R9
+     - The SRAM estimates alone give 1.65 W/mm2 over a lane; the kit's
+       measurement scaled to that density gives 2.0 to 2.4% at the top,
+       above its planned share.
+     - medium
+     - Split of 0.5% in a lane and 2.0% at the top, feed model stated, M8 and
+       M9 straps sized for 3 W/mm2.
+     - sign-off ``ir`` at both levels
+   * - R10
+     - The locked cell ceilings are twice the estimates, so they admit 1.5
+       times that after synthesis.
+     - medium
+     - None to the lock, which is a ceiling. The size is held by
+       ``XCORR_TAPS``, set after the first synthesis, and by the placed
+       cell counts in the README.
+     - first synthesis record under runs/
+   * - S1
+     - No signal marks where one stream ends and the next begins. If the
+       output FIFO keeps its contents after a stop, the demodulator takes
+       old samples as the next packet's L-LTF, and the next start misses its
+       latency; if a stop flushes it, ``out_valid`` falls without a transfer.
+     - high
+     - ``out_first`` and ``out_last`` on the output, a start and an end word
+       on the sideband, and at each new start the FIFO discards all but the
+       word already offered.
+     - bench ``workload`` (markers, end words), bench ``backpressure``
+       (held ``out_ready``, then a new start)
+   * - S2
+     - The lane's supply pins are its whole M5 straps. Taken as ideal sources
+       in the lane run, and as the end of the top run, the drop along M5
+       between the top's M8 feeds (about 0.4%) is counted at neither level.
+     - medium
+     - The M8 strap positions over the lanes are fixed in the plan, and the
+       lane's IR sources are placed only at those M5 crossings.
+     - sign-off ``ir`` of the lane with those sources
