@@ -173,16 +173,23 @@ Autocorrelation (lane)
   bits 31 to 8 (24 bits each).
 
 Plateau and coarse timing (top)
-  The top sums the four lanes: Pc = sum P, Rc = sum R. The sample n is in the
-  plateau when Rc(n) >= MIN_POWER and |Pc(n)|^2 >= (THRESH_PLATEAU / 256)
-  Rc(n)^2, computed with at least 16 significant bits of each term. The
+  The top sums the four lanes' presented values: Pc = sum P, Rc = sum R.
+  Presented P counts in units of 2^9 and presented R in units of 2^8, so the
+  normalized metric |P|^2 / R^2 equals 4 |Pc|^2 / Rc^2. The sample n is in
+  the plateau when Rc(n) >= MIN_POWER and
+  1024 |Pc(n)|^2 >= THRESH_PLATEAU Rc(n)^2, computed with at least 16
+  significant bits of each term. The
   history stores Pc and Rc of every sample. After at least 512 plateau
   samples in a row, the first sample below the plateau test is the fall.
   From the fall, the control reads the history backward (at most 255
   entries) and takes as the edge E the latest sample whose metric passes
   the higher test with THRESH_EDGE in place of THRESH_PLATEAU. In the L-STF
   the metric falls as (1 - j/256)^2 for j samples after its end, so E lies
-  about 13 samples after the true end at the default THRESH_EDGE of 230.
+  a few samples after the true end at the default THRESH_EDGE of 230 (3 to 6
+  samples at 25 dB in the model). The plateau metric is about
+  (SNR / (SNR + 1))^2, 0.83 at 10 dB, so THRESH_EDGE must be set below the
+  plateau metric of the lowest SNR in use; the default suits 15 dB and
+  above, and 160 serves down to 10 dB.
 
 Coarse CFO (top)
   The coarse angle is the angle of Pc(E), by the CORDIC, as a 16-bit
@@ -231,6 +238,29 @@ Streaming and re-arm (top)
   The control then re-arms and searches again. The backlog of about 1,450
   samples at the start drains at one sample a frame against 0.873 samples
   a frame arriving, in about 11,000 output samples.
+
+Verification tolerances
+-----------------------
+
+The testbench judges the design against the interface at the ports, with
+these tolerances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Tolerance
+   * - start index, 25 dB, earliest path strongest
+     - exact (T1 - BACKOFF)
+   * - theta, 25 dB
+     - within 48 of the true value (2^16 is one turn over 1,024 samples)
+   * - output sample m of chain k
+     - within 2 LSB of r_k(start + m) exp(-j 2 pi m theta / 2^26), with the
+       theta of the start word, rounded to 12 bits
+   * - read-out rate while a backlog drains
+     - 3.0 core cycles a sample
+   * - start latency
+     - at most 30 core cycles
 
 Ring depth budget
 -----------------
