@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Synchronizer test cases"""
+
+import argparse
+import os
+import sys
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
+os.environ.setdefault("OMP_NUM_THREADS", "4")
+
+import numpy as np
+
+import channel
+import preamble
+import sync
+from channel import Chain
+
+CYCLES_PER_SAMPLE = 3.44
+NONE = 0xFFFFFFFF
+WORKLOAD_STREAM_LEN = 11500
+
+# Every case puts its largest gain on a chain of the smallest delay, so the
+# combined peak falls on the first long symbol of that chain.
+CASES = {
+    "workload": {
+        "seed": 11, "snr": 25, "cfo": 100e3, "packets": 2, "lead": 800, "symbols": 10,
+        "gains": [1.0, 0.8, 0.6, 0.9], "delays": [0, 1, 2, 0],
+        "settings": {"stream_len": WORKLOAD_STREAM_LEN},
+    },
+    "cfo_pos": {
+        "seed": 12, "snr": 25, "cfo": channel.ppm_to_hz(40), "packets": 1, "lead": 700, "symbols": 1,
+        "gains": [0.7, 1.0, 0.5, 0.85], "delays": [1, 0, 3, 2],
+    },
+    "cfo_neg": {
+        "seed": 13, "snr": 25, "cfo": -channel.ppm_to_hz(40), "packets": 1, "lead": 700, "symbols": 1,
+        "gains": [1.0, 0.6, 0.9, 0.5], "delays": [0, 2, 0, 3],
+    },
+    "late": {
+        "seed": 14, "snr": 25, "cfo": -150e3, "packets": 1, "lead": 600, "symbols": 1,
+        "gains": [0.8, 0.55, 1.0, 0.7], "delays": [1, 3, 0, 2],
+        "settings": {"backoff": 64},
+    },
+    "noise": {
+        "seed": 15, "snr": 25, "cfo": 0.0, "packets": 0, "lead": 8000, "symbols": 0,
+        "gains": [1.0, 0.8, 0.6, 0.9], "delays": [0, 0, 0, 0],
+    },
+    "lowsnr": {
+        "seed": 16, "snr": 10, "cfo": 60e3, "packets": 1, "lead": 700, "symbols": 1,
+        "gains": [1.0, 0.75, 0.9, 0.6], "delays": [0, 1, 0, 2],
+        "settings": {"thresh_edge": 160},
+    },
+}
+
+
+def read_taps(path, taps):
+    with open(path) as handle:
+        lines = [int(line, 16) for line in handle if line.strip()]
+    if len(lines) != taps // 16 + 1:
+        raise SystemExit(f"{path}: expected {taps // 16 + 1} lines, found {len(lines)}")
+    return sync.words_to_signs(lines[:-1]), lines[-1]
+
+
+def check_delays(case):
+    """Fail unless the smallest delay carries more power than any other delay."""
+    power = {}
+    for gain, delay in zip(case["gains"], case["delays"]):
+        power[delay] = power.get(delay, 0.0) + gain * gain
+    first = min(power)
+    if any(power[delay] >= power[first] for delay in power if delay != first):
+        raise SystemExit(f"delay {first} does not carry the most power: {power}")
+
+
+def true_theta(cfo):
+    return int(np.rint(cfo / channel.SAMPLE_RATE * preamble.FFT_SIZE * 65536))
+
+
+def build(case):
+    """Return the float signal and the T1 of each packet before the chain delays."""
+    rng = np.random.default_rng(case["seed"])
+    pieces = [np.zeros(case["lead"], dtype=complex)]
+    starts = []
+    for packet in range(case["packets"]):
+        if packet:
+            pieces.append(np.zeros(case["lead"], dtype=complex))
+        position = sum(piece.size for piece in pieces)
+        starts.append(position + preamble.STF_LENGTH + preamble.GI2_LENGTH)
+        pieces.append(preamble.preamble())
+        pieces.append(preamble.data_symbols(rng, case["symbols"]))
+    return np.concatenate(pieces), starts, rng
+
+
+def write_words(handle, in_phase, quadrature):
+    """Write one line per sample, chain k in bits 24k+23 to 24k, I above Q."""
+    for n in range(in_phase.shape[1]):
+        word = 0
+        for chain in range(channel.CHAINS):
+            lane = ((int(in_phase[chain, n]) & 0xFFF) << 12) | (int(quadrature[chain, n]) & 0xFFF)
+            word |= lane << (24 * chain)
+        handle.write(f"{word:024x}\n")
+
+
+def write_outputs(path, in_phase, quadrature, decisions, settings):
+    """Write the derotated samples of every stream, one stream after another."""
+    with open(path, "w") as handle:
+        for decision in decisions:
+            count = in_phase.shape[1] - decision["start"]
+            if settings.stream_len:
+                count = min(count, settings.stream_len)
+            write_words(handle, *sync.derotate(in_phase, quadrature, decision["start"], decision["theta"], count))
+    print(f"  wrote {os.path.normpath(path)}")
+
+
+def write_expected(path, length, rows):
+    with open(path, "w") as handle:
+        handle.write(f"{length:08x}\n")
+        handle.write(f"{len(rows):08x}\n")
+        for row in rows:
+            for value in row:
+                handle.write(f"{value & 0xFFFFFFFF:08x}\n")
+
+
+def match(decisions, t1_true):
+    """Pair each true T1 with the nearest decision within 256 samples."""
+    paired = []
+    unused = list(decisions)
+    for t1 in t1_true:
+        best = min(unused, key=lambda d: abs(d["t1"] - t1), default=None)
+        if best is not None and abs(best["t1"] - t1) < 256:
+            unused.remove(best)
+            paired.append(best)
+        else:
+            paired.append(None)
+    return paired, unused
+
+
+def generate(name, case, signs, ref_offset, taps, out_dir, outputs):
+    print(f"\ncase {name}: {case['packets']} packet(s), {case['snr']} dB, CFO {case['cfo'] / 1e3:+.1f} kHz")
+    check_delays(case)
+    signal, starts, rng = build(case)
+    chains = [
+        Chain(gain=gain, phase=rng.uniform(-np.pi, np.pi), delay=delay, snr_db=case["snr"])
+        for gain, delay in zip(case["gains"], case["delays"])
+    ]
+    rows = channel.apply(signal, chains, case["cfo"], rng)
+    in_phase, quadrature, clipped = channel.quantize(rows)
+    length = in_phase.shape[1]
+    t1_true = [start + min(case["delays"]) for start in starts]
+    print(f"  {length} samples, {clipped} clipped components, true T1 {t1_true}")
+
+    settings = sync.Settings(taps=taps, ref_offset=ref_offset, reference=signs, **case.get("settings", {}))
+    decisions = sync.run(in_phase, quadrature, settings, log=print)
+    paired, extra = match(decisions, t1_true)
+
+    theta = true_theta(case["cfo"])
+    results = []
+    expected = []
+    for t1, decision in zip(t1_true, paired):
+        if decision is None:
+            print(f"  T1 {t1}: no start decided")
+            expected.append([t1, NONE, theta, NONE, NONE])
+            results.append((t1, None, None))
+            continue
+        t1_error = decision["t1"] - t1
+        theta_error = decision["theta"] - theta
+        print(f"  T1 {t1}: edge {decision['edge']}, peak {decision['peak']}, decided T1 {decision['t1']} "
+              f"(error {t1_error:+d}), theta {decision['theta']} against {theta} (error {theta_error:+d})")
+        if decision["late_peak"]:
+            print("  warning: the peak window closes after T2")
+        expected.append([t1, decision["t1"], theta, decision["theta"], decision["edge"]])
+        results.append((t1, t1_error, theta_error))
+    for decision in extra:
+        print(f"  false start decided at T1 {decision['t1']}")
+
+    if outputs:
+        write_outputs(os.path.join(outputs, f"{name}.out.hex"), in_phase, quadrature, decisions, settings)
+
+    with open(os.path.join(out_dir, f"{name}.hex"), "w") as handle:
+        write_words(handle, in_phase, quadrature)
+    write_expected(os.path.join(out_dir, f"{name}.exp.hex"), length, expected)
+    cycles = int(np.ceil(length * CYCLES_PER_SAMPLE))
+    print(f"  wrote {name}.hex and {name}.exp.hex, about {cycles} core cycles to simulate")
+    return {"name": name, "samples": length, "cycles": cycles, "results": results,
+            "false": len(extra), "clipped": clipped, "snr": case["snr"]}
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--taps", type=int, default=64, choices=[48, 64, 80, 96])
+    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--case", nargs="*", default=list(CASES))
+    parser.add_argument("--outputs", help="folder for the derotated output samples of each stream")
+    args = parser.parse_args()
+
+    taps_path = os.path.join(args.out, f"ref_taps_{args.taps}.hex")
+    if not os.path.exists(taps_path):
+        print(f"{taps_path} is missing, run model/sidelobes.py first")
+        return 1
+    signs, ref_offset = read_taps(taps_path, args.taps)
+    if args.outputs:
+        os.makedirs(args.outputs, exist_ok=True)
+    print(f"XCORR_TAPS {args.taps}, REF_OFFSET {ref_offset}, reference from {os.path.normpath(taps_path)}")
+
+    summary = [generate(name, CASES[name], signs, ref_offset, args.taps, args.out, args.outputs)
+               for name in args.case]
+
+    # Check exact T1 at 25 dB, small theta error, no false start
+    theta_limit = 64
+    failures = 0
+    print("\ncase        samples   cycles   true T1   T1 error   theta error")
+    for item in summary:
+        for t1, t1_error, theta_error in item["results"]:
+            t1_text = "none" if t1_error is None else f"{t1_error:+d}"
+            theta_text = "none" if theta_error is None else f"{theta_error:+d}"
+            print(f"{item['name']:10s} {item['samples']:8d} {item['cycles']:8d} {t1:9d}   {t1_text:>8s}   {theta_text:>11s}")
+            if item["snr"] >= 25 and (t1_error != 0 or abs(theta_error) > theta_limit):
+                failures += 1
+        if not item["results"]:
+            print(f"{item['name']:10s} {item['samples']:8d} {item['cycles']:8d}   no packet")
+        if item["false"]:
+            print(f"{item['name']:10s} {item['false']} false start(s)")
+            failures += item["false"]
+    print("CHECK PASS" if failures == 0 else f"CHECK FAIL ({failures})")
+    return 0 if failures == 0 else 1
+
+if __name__ == "__main__":
+    sys.exit(main())
