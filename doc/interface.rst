@@ -178,11 +178,11 @@ which stays until taken. The new stream's first word follows it. With
 ``out_ready`` held high, the first word of a stream appears at most 30 core
 cycles after the combined fine-CFO sum is registered. That instant is seen at
 the ports through the sideband: with the sideband empty, ``sb_valid`` rises
-with the start word exactly 10 core cycles after the fine-CFO sum is
-registered (8 cycles of vectoring, the unwrap, the sideband register). The
-start latency is therefore the number of cycles from the rise of
-``sb_valid`` for the start word to the first cycle in which ``out_valid`` and
-``out_first`` are high, plus 10, and it must not exceed 30.
+with the start word exactly 12 core cycles after the fine-CFO sum is
+registered (2 cycles of normalization, 8 of vectoring, the unwrap, the
+sideband register). The start latency is therefore the number of cycles from
+the rise of ``sb_valid`` for the start word to the first cycle in which
+``out_valid`` and ``out_first`` are high, plus 12, and it must not exceed 30.
 
 Read-out runs at one word every three core cycles while the ring holds unread
 samples and the output FIFO (512 words) has room. If ``out_ready`` stays low

@@ -300,6 +300,8 @@ in 8 cycles), which fits at SS only in SLVT.
 
    * - Step, second output sample
      - Cycles
+   * - normalization of the fine sum
+     - 2
    * - vectoring of the fine sum
      - 8
    * - unwrap and phase increment
@@ -317,11 +319,13 @@ in 8 cycles), which fits at SS only in SLVT.
    * - alignment FIFO bypass and output register
      - 2
    * - second sample at ``out_data``
-     - 26
+     - 28
    * - first sample at ``out_data``, one frame earlier
-     - 23
+     - 25
 
-That leaves seven cycles for the implementation. The ring read of the first
+That leaves five cycles for the implementation. The first sample does not
+wait for the rotation, so it can leave as soon as its ring read and the
+lane and top pipelines allow, ahead of this bound. The ring read of the first
 sample is issued in the first cycle and runs in parallel with the CORDIC.
 
 Sizing
