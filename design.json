@@ -84,7 +84,8 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rxsync_lane"
   ],
   "platform": "asap7",
   "flow": {
