@@ -75,7 +75,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +verilator+error+limit+100",
+      "+test=reset_core +verilator+error+limit+100",
+      "+test=reset_sample +verilator+error+limit+100",
+      "+test=reset_apb +verilator+error+limit+100",
+      "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +verilator+error+limit+100",
+      "+test=backpressure +verilator+error+limit+100",
+      "+test=late +verilator+error+limit+100",
+      "+test=window +verilator+error+limit+100",
+      "+test=registers +verilator+error+limit+100",
+      "+test=ordering +verilator+error+limit+100",
+      "+test=cfo +verilator+error+limit+100",
+      "+test=noise +verilator+error+limit+100"
     ],
     "timescale": "1ns/1ps"
   },
