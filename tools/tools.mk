@@ -1,0 +1,20 @@
+# Tool commands of the flow
+
+THREADS := 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route, with OpenROAD's command set
+PNR := laypnr
+PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# Simulation and equivalence
+SIM := poppy
+EQUIV := eqcheck
+EQUIV_SCRIPT := tclsh tools/equiv.tcl
+
+# Versions, for the run records
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
