@@ -1,0 +1,75 @@
+# rxsync, scan shift
+
+# Shift clocks, 100 MHz on every clock pin
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_sample -period 10000 [get_ports clk_sample]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# Margins
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Test controls
+# The reset bypass is on during shift, so scan controls the resets.
+set_case_analysis 1 [get_ports test_mode]
+# Scan shift is on throughout this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load
+if {![info exists no_driving_cell]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets: half the shift period each way on every port
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set sample [at_mean_arrival clk_sample]
+set apb [at_mean_arrival pclk]
+
+# With test_mode set, each reset pin drives its domain's reset directly.
+set core_inputs [get_ports {rst_core_n out_ready sb_ready scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[11] scan_in[12] scan_in[13] scan_in[15] scan_in[16] scan_in[17]}]
+set core_outputs [get_ports {out_valid out_data* out_first out_last sb_valid sb_data* scan_out[0] scan_out[1]
+    scan_out[3] scan_out[4] scan_out[5] scan_out[7] scan_out[8] scan_out[9] scan_out[11] scan_out[12]
+    scan_out[13] scan_out[15] scan_out[16] scan_out[17]}]
+set sample_inputs [get_ports {rst_sample_n rx0_* rx1_* rx2_* rx3_* scan_in[2] scan_in[6] scan_in[10] scan_in[14]
+    scan_in[18]}]
+set sample_outputs [get_ports {scan_out[6] scan_out[10] scan_out[14] scan_out[18]}]
+set apb_inputs [get_ports {presetn psel penable pwrite paddr* pwdata* pstrb* pprot*}]
+set apb_outputs [get_ports {prdata* pready pslverr scan_out[2]}]
+
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$sample -max 5000 $sample_inputs
+set_input_delay {*}$sample -min 0 $sample_inputs
+set_output_delay {*}$sample -max 5000 $sample_outputs
+set_output_delay {*}$sample -min 0 $sample_outputs
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 5000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Clock crossings
+#
+# The tester drives every clock pin in phase during shift, so paths between
+# the clocks keep the full shift period as their bound. The trees are
+# balanced only within a clock, and shift captures through SI within one
+# clock.
+
+# No hold relation is kept into the sample clock from the core tree.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]
+# No hold relation is kept into the core clock from the sample tree.
+set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
+# No hold relation is kept into the APB clock from the core tree.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# No hold relation is kept into the core clock from the APB tree.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]

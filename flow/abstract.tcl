@@ -1,0 +1,30 @@
+# Block views of a placed level: LEF, and Liberty for one corner
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage $::env(FLOW_STAGE)
+set corner $::env(FLOW_CORNER)
+
+# Read one corner a session, so that each view keeps its own clock-to-output
+foreach flavour {L SL} {
+    foreach file $cell_lib($flavour,$corner) { read_liberty $file }
+}
+foreach macro [array names macro_lib] { read_liberty $macro_lib($macro) }
+read_db $work/$stage.odb
+
+# Leave the driving cell out of the arcs, since the top drives each pin itself
+set no_driving_cell 1
+read_constraints $sdc_func
+set_wires
+estimate_parasitics -placement
+
+# Write the views where the top and sign-off look for them
+set views $work/views
+file mkdir $views
+set liberty $views/${level}_[string tolower $corner].lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $liberty
+puts "abstract: wrote $liberty"
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    puts "abstract: wrote $views/$level.lef"
+}

@@ -1,0 +1,166 @@
+# Layout session set-up
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(FLOW_LEVEL)
+set work $::env(FLOW_WORK)
+set tech_dir $::env(FLOW_TECH)
+set sdc_func $::env(FLOW_SDC)
+source $tech_dir/kit.tcl
+set blocks {}
+source $flow_dir/$level.tcl
+
+# Views of hardened blocks, written by their own level's flow
+proc block_view {block suffix} {
+    file join [file dirname $::work] $block views $block$suffix
+}
+
+# Read a cell list, one name or pattern a line
+proc cell_list {name} {
+    set channel [open $::flow_dir/cells/$name]
+    set names {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend names {*}$line
+    }
+    close $channel
+    return $names
+}
+
+# Physical views
+proc read_physical_views {} {
+    read_lef $::tech_lef
+    foreach flavour {L SL} { read_lef $::cell_lef($flavour) }
+    foreach macro [array names ::macro_lef] { read_lef $::macro_lef($macro) }
+    foreach block $::blocks { read_lef [block_view $block .lef] }
+}
+
+# Timing views of the slow corner, base Vt first
+proc read_timing_views {} {
+    foreach flavour {L SL} {
+        foreach file $::cell_lib($flavour,SS) { read_liberty $file }
+    }
+    foreach macro [array names ::macro_lib] { read_liberty $::macro_lib($macro) }
+    foreach block $::blocks { read_liberty [block_view $block _ss.lib] }
+}
+
+# Load a saved stage
+proc load_stage {stage} {
+    read_timing_views
+    read_db $::work/$stage.odb
+}
+
+# Constraints
+#
+# A name that matches nothing only warns in the timer. Stop on it, since an
+# exception or budget that covers nothing is a silent hole.
+proc read_constraints {sdc} {
+    tee -variable log [list read_sdc $sdc]
+    set misses [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $log]
+    if {[llength $misses]} {
+        error "constraints: $sdc names objects that do not exist:\n[join $misses \n]"
+    }
+    puts "constraints: read $sdc"
+}
+
+# Wire values and routing layers
+proc set_wires {} {
+    source $::tech_dir/rc.tcl
+    set_wire_rc -signal -layers $::signal_wire_layers
+    set_wire_rc -clock -layers $::clock_wire_layers
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Cells barred from repair and resizing
+proc set_barred_cells {} {
+    set_dont_use [cell_list dont_use.txt]
+}
+
+# Standard cells that carry logic: no macros, taps or fill
+proc logic_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+# Area in square microns of a list of instances
+proc instance_area {instances} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst $instances {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+    return $area
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+# Figures of a stage: cells, areas, Vt share
+proc stage_figures {} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+    set logic [logic_instances]
+    set fast 0
+    foreach inst $logic {
+        if {[string match *_SL [[$inst getMaster] getName]]} { incr fast }
+    }
+    set cells [llength $logic]
+    set cell_area [instance_area $logic]
+    set macro_area [instance_area [macro_instances]]
+    set physical_area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            set physical_area [expr {$physical_area + [instance_area [list $inst]]}]
+        }
+    }
+    dict set figures cells $cells
+    dict set figures cell_area_um2 [format %.1f $cell_area]
+    dict set figures macro_area_um2 [format %.1f $macro_area]
+    dict set figures core_area_um2 [format %.1f $core_area]
+    dict set figures utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    dict set figures utilization_with_taps_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area + $physical_area) / $core_area}]]
+    dict set figures slvt_pct [format %.1f [expr {$cells ? 100.0 * $fast / $cells : 0}]]
+    return $figures
+}
+
+# Save a stage: database, DEF, timing report and figures
+proc save_stage {stage {placed 0}} {
+    write_db $::work/$stage.odb
+    write_def $::work/$stage.def
+    if {$placed} { estimate_parasitics -placement }
+
+    set report $::work/$stage.timing.rpt
+    set channel [open $report w]
+    puts $channel "$::level $stage: slow corner, constraints of the functional mode"
+    close $channel
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format summary >> $report
+    report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 >> $report
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format summary >> $report
+    report_wns -digits 1 >> $report
+    report_tns -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+
+    set figures [stage_figures]
+    # The timer answers in seconds
+    dict set figures setup_slack_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]]
+    dict set figures tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+    dict set figures hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]
+    set channel [open $::work/$stage.figures w]
+    dict for {name value} $figures { puts $channel "$name $value" }
+    close $channel
+    puts "$stage: [join [lmap {name value} $figures {string cat $name = $value}] {, }]"
+}

@@ -1,0 +1,67 @@
+# Placement with repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage stitch
+read_constraints $sdc_func
+set_wires
+set_barred_cells
+
+# Settle the scan enable buffers and the stitched nets
+global_placement -timing_driven -incremental -density $place_density
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Stop on a gap in the constraints
+tee -variable setup_log { check_setup -verbose }
+if {[regexp {Warning} $setup_log]} { error "place: the constraints leave gaps:\n$setup_log" }
+
+# Stop on an illegal block or SRAM: not fixed, outside the core, turned or overlapping
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set boxes {}
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { error "place: $name is not fixed" }
+    if {[$inst getOrient] ni {R0 MY}} { error "place: $name is turned ([$inst getOrient])" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "place: $name lies outside the core"
+    }
+    foreach other $boxes {
+        lassign $other other_name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            error "place: $name overlaps $other_name"
+        }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "place: [llength $boxes] blocks and SRAMs fixed, inside the core and apart"
+
+# Stop on an open supply pin or a broken supply net
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "place: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Stop on a Vt mix beyond the limit
+set figures [stage_figures]
+set fast_limit [lindex [cell_list vt.txt] end]
+if {[dict get $figures slvt_pct] > 100 * $fast_limit} {
+    error "place: SLVT is [dict get $figures slvt_pct]% of the cells, over [expr {100 * $fast_limit}]%"
+}
+
+save_stage place 1
+
+# Write the netlist for the equivalence check, without taps and fill
+write_verilog -remove_cells [concat [cell_list tap.txt] [cell_list fill.txt]] $work/place.v

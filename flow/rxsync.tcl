@@ -1,0 +1,64 @@
+# rxsync settings
+
+# Synthesis
+set top rxsync
+set synth_effort medium
+set blocks {rxsync_lane}
+
+# Wire estimates
+# The top's long wires run on M6 and M7 over the lanes.
+set signal_wire_layers {M4 M5}
+set clock_wire_layers {M6 M7}
+
+# Floorplan
+# The die is about 2.4 times as wide as it is high. Lanes stand 4 um from
+# the south edge, 12 um apart at most, and the band above them must hold
+# the 84 um output SRAMs.
+set aspect_ratio 2.4
+set core_margin 1.08
+set lane_edge_space 4.0
+set lane_channel 12.0
+set lane_halo 1.0
+set lane_grid 0.432
+set band_least_height 86.0
+set sram_channel 8.0
+set sram_halo 1.0
+# SRAM origins on a common multiple of the row height and the M4 pitch, so
+# that their M4 pins stay on track
+set sram_grid 2.16
+set output_sram fakeram_256x128
+set history_sram fakeram_256x64
+set pin_layer M7
+set rx_pin_layer M5
+set pin_corner_space 4.0
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.216
+set strap_pitch 5.4
+set strap_offset 1.35
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 21.6
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.60
+
+# Scan: two chains on the core clock, one on the APB clock. The few
+# sample-clock flops of the top lead the APB chain behind a lockup latch.
+set scan_chains {
+    {clk_core 0}
+    {clk_core 1}
+    {pclk 2}
+}
+set scan_guests {
+    {clk_sample 2}
+}
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L

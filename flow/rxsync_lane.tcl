@@ -1,0 +1,62 @@
+# rxsync_lane settings
+
+# Synthesis
+set top rxsync_lane
+set synth_effort medium
+
+# Wire estimates
+# Signals of a lane run mostly on M2 to M4, clocks on M4 and M5.
+set signal_wire_layers {M3 M4}
+set clock_wire_layers {M4 M5}
+
+# Floorplan
+set utilization 0.53
+set core_margin 1.08
+set sram_channel 8.0
+set sram_halo 1.0
+# SRAM origins on a common multiple of the row height and the M4 pitch, so
+# that their M4 pins stay on track
+set sram_grid 2.16
+set pin_layer M5
+set pin_corner_space 2.0
+set rx_pin_pitch 0.96
+
+# SRAM row, west to east: master, orientation and the place of the
+# instance among those of its master, sorted by name (history SRAM first,
+# then the three ring banks)
+set sram_row {
+    {fakeram7_256x32 MY 0}
+    {fakeram_256x64  R0 0}
+    {fakeram_256x64  MY 1}
+    {fakeram_256x64  R0 2}
+    {fakeram_256x64  R0 3}
+}
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.216
+set strap_pitch 5.4
+set strap_offset 1.35
+# The top's M8 straps cross the lanes here, in lane coordinates.
+set top_strap_pitch 10.8
+set top_strap_offset 2.7
+
+# Routing
+# The lane owns M1 to M5. M1 carries the cells' own pins and the rails, so
+# signals route from M2 up.
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# Placement
+set place_density 0.55
+
+# Scan: three chains on the core clock, one on the sample clock
+set scan_chains {
+    {clk_core 0}
+    {clk_core 1}
+    {clk_core 2}
+    {clk_sample 3}
+}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
