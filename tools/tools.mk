@@ -18,3 +18,6 @@ EQUIV_SCRIPT := tclsh tools/equiv.tcl
 
 # Versions, for the run records
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
+
+# Four-state simulation of a bench: top, file list, extra options
+SIM_RUN = $(SIM) sim --threads $(THREADS) --timescale 1ns/1ps --seed 1 --top $(1) -f $(2) $(3)
