@@ -210,3 +210,7 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Project checks and continuous integration
+include checks.mk
+include ci.mk
