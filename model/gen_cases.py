@@ -49,6 +49,16 @@ CASES = {
         "gains": [1.0, 0.75, 0.9, 0.6], "delays": [0, 1, 0, 2],
         "settings": {"thresh_edge": 160},
     },
+    # One chain at a time carries the packet and the other three carry zeros,
+    # so that a fault of one lane shows in that packet's results. The leads
+    # put T1 at ring positions 3, 16, 15 and 800 (start positions 1,523, 0,
+    # 1,535 and 784 with BACKOFF 16).
+    "rotate": {
+        "seed": 17, "snr": 25, "cfo": -200e3, "packets": 4, "lead": [1539, 1293, 1279, 2065], "symbols": 1,
+        "delays": [0, 0, 0, 0],
+        "packet_gains": [[1.0, 0.0, 0.0, 0.0], [0.0, 1.0, 0.0, 0.0], [0.0, 0.0, 1.0, 0.0], [0.0, 0.0, 0.0, 1.0]],
+        "settings": {"stream_len": 200},
+    },
 }
 
 
@@ -74,19 +84,46 @@ def true_theta(cfo):
     return int(np.rint(cfo / channel.SAMPLE_RATE * preamble.FFT_SIZE * 65536))
 
 
+def lead_of(case, packet):
+    lead = case["lead"]
+    return lead[packet] if isinstance(lead, list) else lead
+
+
 def build(case):
-    """Return the float signal and the T1 of each packet before the chain delays."""
+    """Return the float signal, the T1 of each packet before the chain delays and the first line of each lead."""
     rng = np.random.default_rng(case["seed"])
-    pieces = [np.zeros(case["lead"], dtype=complex)]
+    pieces = [np.zeros(lead_of(case, 0), dtype=complex)]
     starts = []
+    leads = [0]
     for packet in range(case["packets"]):
         if packet:
-            pieces.append(np.zeros(case["lead"], dtype=complex))
+            leads.append(sum(piece.size for piece in pieces))
+            pieces.append(np.zeros(lead_of(case, packet), dtype=complex))
         position = sum(piece.size for piece in pieces)
         starts.append(position + preamble.STF_LENGTH + preamble.GI2_LENGTH)
         pieces.append(preamble.preamble())
         pieces.append(preamble.data_symbols(rng, case["symbols"]))
-    return np.concatenate(pieces), starts, rng
+    return np.concatenate(pieces), starts, leads, rng
+
+
+def gain_sets(case):
+    return case["packet_gains"] if "packet_gains" in case else [case["gains"]]
+
+
+def apply_chains(signal, case, leads, rng):
+    """Pass the signal through the chains, with the gains of each packet from its lead on."""
+    rows = None
+    for packet, gains in enumerate(gain_sets(case)):
+        chains = [
+            Chain(gain=gain, phase=rng.uniform(-np.pi, np.pi), delay=delay, snr_db=case["snr"])
+            for gain, delay in zip(gains, case["delays"])
+        ]
+        packet_rows = channel.apply(signal, chains, case["cfo"], rng)
+        if rows is None:
+            rows = packet_rows
+        else:
+            rows[:, leads[packet]:] = packet_rows[:, leads[packet]:]
+    return rows
 
 
 def write_words(handle, in_phase, quadrature):
@@ -135,13 +172,10 @@ def match(decisions, t1_true):
 
 def generate(name, case, signs, ref_offset, taps, out_dir, outputs):
     print(f"\ncase {name}: {case['packets']} packet(s), {case['snr']} dB, CFO {case['cfo'] / 1e3:+.1f} kHz")
-    check_delays(case)
-    signal, starts, rng = build(case)
-    chains = [
-        Chain(gain=gain, phase=rng.uniform(-np.pi, np.pi), delay=delay, snr_db=case["snr"])
-        for gain, delay in zip(case["gains"], case["delays"])
-    ]
-    rows = channel.apply(signal, chains, case["cfo"], rng)
+    for gains in gain_sets(case):
+        check_delays(dict(case, gains=gains))
+    signal, starts, leads, rng = build(case)
+    rows = apply_chains(signal, case, leads, rng)
     in_phase, quadrature, clipped = channel.quantize(rows)
     length = in_phase.shape[1]
     t1_true = [start + min(case["delays"]) for start in starts]
