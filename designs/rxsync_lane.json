@@ -4,7 +4,6 @@
     "rtl/rxsync_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
-    "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sync_bit.sv",
@@ -44,6 +43,7 @@
   "bench": {
     "top": "rxsync_tb",
     "files": [
+      "rtl/common/sram_256x128.sv",
       "rtl/top/apb_frontend.sv",
       "rtl/top/cordic.sv",
       "rtl/top/cordic_stage.sv",

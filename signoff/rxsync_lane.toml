@@ -21,6 +21,10 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
+# The top's output SRAMs, for the top's bench in which the lane is tested
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
