@@ -163,7 +163,10 @@ Output stream
 
 ``out_valid`` and ``out_ready`` follow the usual valid and ready rule: a word
 is taken in a cycle in which both are high, and once ``out_valid`` is high,
-the word and its markers stay unchanged until taken. ``out_data`` holds
+the word and its markers stay unchanged until taken. ``out_valid`` is low in
+the cycle after each transfer, so the output gives at most one word every two
+cycles. The block registers the transfer before acting on it, which keeps
+``out_ready`` off its long internal paths. ``out_data`` holds
 output sample m of the four chains (rxsync specification, Algorithm).
 ``out_first`` is set on sample 0 of each stream. ``out_last`` is set on the
 final sample when the stream ends by a stop or by STREAM_LEN: after a stop,
@@ -179,7 +182,8 @@ which stays until taken. The new stream's first word follows it. With
 cycles after the combined fine-CFO sum is registered. That instant is seen at
 the ports through the sideband: with the sideband empty, ``sb_valid`` rises
 with the start word exactly 12 core cycles after the fine-CFO sum is
-registered (2 cycles of normalization, 8 of vectoring, the unwrap, the
+registered (13 if the previous word is taken in the cycle in which the start
+word arrives) (2 cycles of normalization, 8 of vectoring, the unwrap, the
 sideband register). The start latency is therefore the number of cycles from
 the rise of ``sb_valid`` for the start word to the first cycle in which
 ``out_valid`` and ``out_first`` are high, plus 12, and it must not exceed 30.

@@ -331,11 +331,44 @@ sample is issued in the first cycle and runs in parallel with the CORDIC.
 Sizing
 ------
 
-The first synthesis at ``XCORR_TAPS`` = 64 sets the cell counts; the value
-nearest 24,000 cells a lane is then kept. The lane outline follows from 53%
-starting utilization (cell and macro area over core area), near-square. The
-die is four lanes in a row with 12 um channels and a band for the top along
-the north edge, about 2.4:1.
+The first synthesis at ``XCORR_TAPS`` = 64 gave 17,948 cells a lane, of
+which the correlator held 7,964. Each further tap adds only about 56 cells,
+so no length in the accepted range reaches the estimate of 24,000, and 96
+taps, the nearest, is kept. With every register kept, the lane then has
+21,574 cells and the top 21,132 of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - lane core area
+     - (3,055 um2 of cells + 3,160 um2 of SRAMs) / 0.53
+     - 11,731 um2
+   * - lane core
+     - near-square, whole sites and rows
+     - 106.5 x 110.2 um
+   * - lane die
+     - core plus 1.08 um on each side
+     - 108.6 x 112.3 um
+   * - SRAM row
+     - 8.36 + 4 x 16.72 um of macros, two 8 um pin channels, spare width
+       between backs
+     - 75.2 um of macros
+   * - top width
+     - four lanes, three channels of 11.9 um, margins
+     - 478.9 um
+   * - top band
+     - the 84 um output SRAMs with halos and rows
+     - 88.8 um
+   * - top die
+     - lanes 4 um from the south edge, the band above
+     - 478.9 x 206.3 um (2.32:1)
+
+The top's aspect ratio is 2.32:1 rather than 2.4:1, because the lanes fix the
+width and the output SRAMs fix the band's height. Reaching 2.4:1 would only
+add empty width.
 
 Floorplan
 ---------
@@ -376,7 +409,11 @@ Scan
 
 Full scan uses one clock domain a chain: three ``clk_core`` chains and one
 ``clk_sample`` chain in each lane, two ``clk_core`` chains and one ``pclk``
-chain in the top, 19 chains in all, reaching the north edge. Clock gates are
+chain in the top, 19 chains in all, reaching the north edge. The top also
+holds 11 ``clk_sample`` flops (the sample side of the reset distribution and
+of the flush handshake). They lead the ``pclk`` chain behind a lockup latch,
+because a twentieth chain would need a pair of ports that the plan does not
+have. Both clocks run at 10 ns in ``shift``. Clock gates are
 the kit's ICG behind the ``clock_gate`` wrapper, with SE on ``scan_en``. No
 chain ends on a synchronizer's first stage.
 
