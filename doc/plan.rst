@@ -175,20 +175,22 @@ Autocorrelation (lane)
 Plateau and coarse timing (top)
   The top sums the four lanes' presented values: Pc = sum P, Rc = sum R.
   Presented P counts in units of 2^9 and presented R in units of 2^8, so the
-  normalized metric |P|^2 / R^2 equals 4 |Pc|^2 / Rc^2. The sample n is in
-  the plateau when Rc(n) >= MIN_POWER and
-  1024 |Pc(n)|^2 >= THRESH_PLATEAU Rc(n)^2, computed with at least 16
-  significant bits of each term. The
-  history stores Pc and Rc of every sample. After at least 512 plateau
-  samples in a row, the first sample below the plateau test is the fall.
-  From the fall, the control reads the history backward (at most 255
-  entries) and takes as the edge E the latest sample whose metric passes
-  the higher test with THRESH_EDGE in place of THRESH_PLATEAU. In the L-STF
-  the metric falls as (1 - j/256)^2 for j samples after its end, so E lies
-  a few samples after the true end at the default THRESH_EDGE of 230 (3 to 6
-  samples at 25 dB in the model). The plateau metric is about
-  (SNR / (SNR + 1))^2, 0.83 at 10 dB, so THRESH_EDGE must be set below the
-  plateau metric of the lowest SNR in use; the default suits 15 dB and
+  normalized metric ``|P|^2 / R^2`` equals ``4 |Pc|^2 / Rc^2``. The sample n
+  is in the plateau when Rc(n) >= MIN_POWER and
+  ``1024 |Pc(n)|^2 >= THRESH_PLATEAU Rc(n)^2``, computed with at least 16
+  significant bits of each term. For every sample the history stores Pc (26
+  bits a component) and the result of the same test with THRESH_EDGE in
+  place of THRESH_PLATEAU, taken with the THRESH_EDGE in force when the
+  entry is written. After at least 512 plateau samples in a row, the first
+  sample below the plateau test is the fall. From the fall, the control
+  reads the history backward (at most 255 entries, one a frame, with the
+  history writes held) and takes as the edge E the latest sample that
+  passed the edge test. If none did, the control returns to search. In the
+  L-STF the metric falls as ``(1 - j/256)^2`` for j samples after its end,
+  so E lies a few samples after the true end at the default THRESH_EDGE of
+  230 (3 to 6 samples at 25 dB in the model). The plateau metric is about
+  ``(SNR / (SNR + 1))^2``, 0.83 at 10 dB, so THRESH_EDGE must be set below
+  the plateau metric of the lowest SNR in use. The default suits 15 dB and
   above, and 160 serves down to 10 dB.
 
 Coarse CFO (top)
@@ -335,7 +337,7 @@ The first synthesis at ``XCORR_TAPS`` = 64 gave 17,948 cells a lane, of
 which the correlator held 7,964. Each further tap adds only about 56 cells,
 so no length in the accepted range reaches the estimate of 24,000, and 96
 taps, the nearest, is kept. With every register kept, the lane then has
-21,574 cells and the top 21,132 of its own.
+21,574 cells and the top 21,419 of its own.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at SS
+(0.63 V, 100 C) with 5% OCV derates and the locked uncertainties, scan flops
+and clock gates in, ideal clocks before the clock tree. The SRAM views are
+typical-only with a 10% derate, so every timing figure here is an estimate.
+The record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - 7700fac
+     - lane
+     - synthesis, 64 taps (unit script)
+     -
+     -
+     -
+     -
+     -
+     - 17,948
+     -
+     - first_synthesis.rst
+   * - 2
+     - 7700fac, package at 96
+     - lane
+     - synthesis, 96 taps (unit script)
+     -
+     -
+     -
+     -
+     -
+     - 19,741
+     -
+     - first_synthesis.rst
+   * - 3
+     - 70dab70
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,419
+     -
+     - first_synthesis.rst
+   * - 4
+     - 70dab70
+     - lane
+     - placement
+     - +15.1
+     - 0
+     - +1.5
+     -
+     -
+     - 22,188
+     - 3,485
+     - first_placement.rst
+   * - 5
+     - 70dab70
+     - top
+     - placement
+     - -34.7
+     - -34.7
+     - -6.4
+     -
+     -
+     - 25,499
+     - 3,612
+     - first_placement.rst
