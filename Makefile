@@ -19,8 +19,10 @@ CELL_LISTS := $(sort $(wildcard flow/cells/*.txt))
 LAYOUT_COMMON := flow/common.tcl $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
 
 .PHONY: all lane lane-tech lane-synth lane-floorplan lane-power lane-scan lane-global-place \
-        lane-stitch lane-place lane-picture lane-abstract lane-equiv top top-synth top-floorplan top-power \
-        top-scan top-global-place top-stitch top-place top-picture ci ci-flow clean-lane clean-top FORCE
+        lane-stitch lane-place lane-picture lane-cts lane-global-route lane-route lane-views lane-abstract \
+        lane-equiv top top-synth top-floorplan top-power \
+        top-scan top-global-place top-stitch top-place top-picture top-cts top-global-route top-route top-views \
+        handoff ci ci-flow clean-lane clean-top FORCE
 
 all: lane top
 
@@ -99,6 +101,30 @@ $(LANE)/place.odb: $(LANE)/place.key
 	$(LANE_ENV) FLOW_STAGE=place FLOW_MODE=shift FLOW_MODE_SDC=constraints/rxsync_lane.shift.sdc \
 	  $(call layout,place_shift,timing_mode.tcl)
 
+# Lane: clock tree, routing and GDS
+$(LANE)/cts.key: $(LANE)/place.odb flow/cts.tcl flow/rxsync_lane.tcl constraints/rxsync_lane.func.sdc \
+                 constraints/rxsync_lane.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(LANE)/cts.odb: $(LANE)/cts.key
+	$(LANE_ENV) $(call layout,cts,cts.tcl)
+
+$(LANE)/global_route.key: $(LANE)/cts.odb flow/global_route.tcl flow/rxsync_lane.tcl constraints/rxsync_lane.func.sdc \
+                          $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(LANE)/global_route.odb: $(LANE)/global_route.key
+	$(LANE_ENV) $(call layout,global_route,global_route.tcl)
+
+$(LANE)/final.key: $(LANE)/global_route.odb flow/route.tcl flow/rxsync_lane.tcl \
+                   constraints/rxsync_lane.func.sdc constraints/rxsync_lane.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/final.key
+	$(LANE_ENV) $(call layout,route,route.tcl)
+
+$(LANE)/gds.key: $(LANE)/final.odb flow/gds.tcl $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(LANE)/final.gds: $(LANE)/gds.key
+	$(LANE_ENV) $(call layout,gds,gds.tcl)
+
 # Equivalence of the placed lane and the RTL
 $(LANE)/place.v: $(LANE)/place.odb
 $(LANE)/equiv.key: $(LANE)/place.v $(LANE)/synth.v $(LANE_RTL) tools/equiv.tcl tools/tools.mk FORCE
@@ -107,20 +133,21 @@ $(LANE)/equiv.ok: $(LANE)/equiv.key
 	$(LANE_ENV) THREADS=$(THREADS) FLOW_RTL="$(LANE_RTL)" EQUIV_NETLIST=$(LANE)/place.v $(EQUIV_SCRIPT)
 	touch $@
 
-# Picture of the placed lane
-$(LANE)/place.png: $(LANE)/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync_lane FLOW_WORK=$(LANE) FLOW_TECH=$(TECH) FLOW_STAGE=place \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(LANE)/picture.log 2>&1
+# Pictures of the placed and the routed lane
+$(LANE)/%.png: $(LANE)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync_lane FLOW_WORK=$(LANE) FLOW_TECH=$(TECH) FLOW_STAGE=$* \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(LANE)/picture_$*.log 2>&1
 
-# Lane block views for the top: LEF, and Liberty for each corner in its own session
+# Lane block views for the top, from the routed lane: LEF, and Liberty for
+# each corner in its own session
 LANE_CORNERS := SS TT FF
 LANE_LIBS := $(foreach corner,ss tt ff,$(LANE)/views/rxsync_lane_$(corner).lib)
-$(LANE)/abstract.key: $(LANE)/place.odb flow/abstract.tcl constraints/rxsync_lane.func.sdc \
+$(LANE)/abstract.key: $(LANE)/final.odb flow/abstract.tcl constraints/rxsync_lane.func.sdc \
                       $(LAYOUT_COMMON) tools/tools.mk FORCE
 	$(key)
 $(LANE)/views/rxsync_lane.lef $(LANE_LIBS) &: $(LANE)/abstract.key
 	mkdir -p $(LANE)/views
-	$(foreach corner,$(LANE_CORNERS),$(LANE_ENV) FLOW_STAGE=place FLOW_CORNER=$(corner) \
+	$(foreach corner,$(LANE_CORNERS),$(LANE_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
 	  $(call layout,abstract_$(corner),abstract.tcl) &&) true
 
 lane-tech: $(TECH)/kit.tcl
@@ -132,9 +159,13 @@ lane-global-place: $(LANE)/global_place.odb
 lane-stitch: $(LANE)/stitch.odb
 lane-place: $(LANE)/place.odb
 lane-picture: $(LANE)/place.png
-lane-abstract: $(LANE)/views/rxsync_lane.lef
+lane-cts: $(LANE)/cts.odb
+lane-global-route: $(LANE)/global_route.odb
+lane-route: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/final.png
+lane-views: $(LANE)/views/rxsync_lane.lef $(LANE_LIBS)
+lane-abstract: lane-views
 lane-equiv: $(LANE)/equiv.ok
-lane: lane-place lane-picture lane-abstract lane-equiv
+lane: lane-place lane-picture lane-equiv lane-route lane-views
 
 # Top: the four lanes come in as the placed lane's views
 TOP_ENV = FLOW_LEVEL=rxsync FLOW_WORK=$(TOP) FLOW_TECH=$(TECH) \
@@ -186,9 +217,44 @@ $(TOP)/place.odb: $(TOP)/place.key
 	$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=shift FLOW_MODE_SDC=constraints/rxsync.shift.sdc \
 	  $(call layout,place_shift,timing_mode.tcl)
 
-$(TOP)/place.png: $(TOP)/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync FLOW_WORK=$(TOP) FLOW_TECH=$(TECH) FLOW_STAGE=place \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(TOP)/picture.log 2>&1
+# Top: clock tree, routing and GDS, the lanes' routed layout inside
+$(TOP)/cts.key: $(TOP)/place.odb $(LANE_VIEWS) $(LANE_LIBS) flow/cts.tcl flow/rxsync.tcl \
+                constraints/rxsync.func.sdc constraints/rxsync.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(TOP)/cts.odb: $(TOP)/cts.key
+	$(TOP_ENV) $(call layout,cts,cts.tcl)
+
+$(TOP)/global_route.key: $(TOP)/cts.odb flow/global_route.tcl flow/rxsync.tcl constraints/rxsync.func.sdc \
+                         $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(TOP)/global_route.odb: $(TOP)/global_route.key
+	$(TOP_ENV) $(call layout,global_route,global_route.tcl)
+
+$(TOP)/final.key: $(TOP)/global_route.odb flow/route.tcl flow/rxsync.tcl \
+                  constraints/rxsync.func.sdc constraints/rxsync.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.key
+	$(TOP_ENV) $(call layout,route,route.tcl)
+
+$(TOP)/gds.key: $(TOP)/final.odb $(LANE)/final.gds flow/gds.tcl $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(TOP)/final.gds: $(TOP)/gds.key
+	$(TOP_ENV) $(call layout,gds,gds.tcl)
+
+# Pictures of the placed and the routed top
+$(TOP)/%.png: $(TOP)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync FLOW_WORK=$(TOP) FLOW_TECH=$(TECH) FLOW_STAGE=$* \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(TOP)/picture_$*.log 2>&1
+
+# Top block views, for chip integration
+TOP_LIBS := $(foreach corner,ss tt ff,$(TOP)/views/rxsync_$(corner).lib)
+$(TOP)/abstract.key: $(TOP)/final.odb $(LANE_LIBS) flow/abstract.tcl constraints/rxsync.func.sdc \
+                     $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(TOP)/views/rxsync.lef $(TOP_LIBS) &: $(TOP)/abstract.key
+	mkdir -p $(TOP)/views
+	$(foreach corner,$(LANE_CORNERS),$(TOP_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
+	  $(call layout,abstract_$(corner),abstract.tcl) &&) true
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -198,7 +264,25 @@ top-global-place: $(TOP)/global_place.odb
 top-stitch: $(TOP)/stitch.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
-top: top-place top-picture
+top-cts: $(TOP)/cts.odb
+top-global-route: $(TOP)/global_route.odb
+top-route: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
+top-views: $(TOP)/views/rxsync.lef $(TOP_LIBS)
+top: top-place top-picture top-route
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: lane-route lane-views top-route top-views
+	mkdir -p $(HANDOFF)
+	for level in rxsync_lane rxsync; do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(BUILD)/$$level/final.sdc $(HANDOFF)/$$level.sdc; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level.lef; \
+	  for corner in ss tt ff; do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/; done; \
+	done
+	@echo "handoff: views of both levels in $(HANDOFF)"
 
 # The flow's part of continuous integration: the lane through placement,
 # proved equal to its RTL

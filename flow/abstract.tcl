@@ -1,4 +1,4 @@
-# Block views of a placed level: LEF, and Liberty for one corner
+# Block views of a level: LEF, and Liberty for one corner
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -10,13 +10,20 @@ foreach flavour {L SL} {
     foreach file $cell_lib($flavour,$corner) { read_liberty $file }
 }
 foreach macro [array names macro_lib] { read_liberty $macro_lib($macro) }
+foreach block $blocks { read_liberty [block_view $block _[string tolower $corner].lib] }
 read_db $work/$stage.odb
 
 # Leave the driving cell out of the arcs, since the top drives each pin itself
 set no_driving_cell 1
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_constraints $sdc_func
 set_wires
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $extraction_rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the views where the top and sign-off look for them
 set views $work/views

@@ -5,6 +5,7 @@ set level $::env(FLOW_LEVEL)
 set work $::env(FLOW_WORK)
 set tech_dir $::env(FLOW_TECH)
 set sdc_func $::env(FLOW_SDC)
+set sdc_shift $::env(FLOW_SDC_SHIFT)
 source $tech_dir/kit.tcl
 set blocks {}
 source $flow_dir/$level.tcl
@@ -50,17 +51,87 @@ proc load_stage {stage} {
     read_db $::work/$stage.odb
 }
 
+# Both modes at the slow and the fast corner
+#
+# Each mode keeps its own constraints, exceptions included, and each pair
+# of mode and corner is a scene. The SRAMs have a typical view only, which
+# serves both corners; the constraints derate it by 10%.
+proc load_stage_scenes {stage} {
+    foreach corner {SS FF} {
+        set files($corner) {}
+        foreach flavour {L SL} {
+            foreach file $::cell_lib($flavour,$corner) {
+                read_liberty $file
+                lappend files($corner) $file
+            }
+        }
+        foreach block $::blocks {
+            set file [block_view $block _[string tolower $corner].lib]
+            read_liberty $file
+            lappend files($corner) $file
+        }
+    }
+    foreach macro [array names ::macro_lib] {
+        read_liberty $::macro_lib($macro)
+        foreach corner {SS FF} { lappend files($corner) $::macro_lib($macro) }
+    }
+    read_db $::work/$stage.odb
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach corner {SS FF} { define_scene ${mode}_$corner -mode $mode -liberty $files($corner) }
+    }
+    set_mode func
+}
+
+# Constraints of both modes, the functional one last, so that commands
+# without a mode go to it
+proc read_mode_constraints {} {
+    read_constraints $::sdc_shift shift
+    read_constraints $::sdc_func func
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach mode {shift func} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+}
+
 # Constraints
 #
 # A name that matches nothing only warns in the timer. Stop on it, since an
 # exception or budget that covers nothing is a silent hole.
-proc read_constraints {sdc} {
-    tee -variable log [list read_sdc $sdc]
+proc read_constraints {sdc {mode ""}} {
+    if {$mode eq ""} {
+        tee -variable log [list read_sdc $sdc]
+    } else {
+        tee -variable log [list read_sdc -mode $mode $sdc]
+    }
     set misses [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $log]
     if {[llength $misses]} {
         error "constraints: $sdc names objects that do not exist:\n[join $misses \n]"
     }
     puts "constraints: read $sdc"
+}
+
+# Cells behind a port up to its first registers, registers included
+proc port_cone {port} {
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || $inst in $found} continue
+            lappend found $inst
+            if {[$master isSequential]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $found
 }
 
 # Wire values and routing layers
@@ -138,18 +209,31 @@ proc stage_figures {} {
 }
 
 # Save a stage: database, DEF, timing report and figures
-proc save_stage {stage {placed 0}} {
+#
+# Figures that only the stage knows (overflow, router markers) come in as
+# a dictionary.
+proc save_stage {stage {placed 0} {extra {}}} {
     write_db $::work/$stage.odb
     write_def $::work/$stage.def
-    if {$placed} { estimate_parasitics -placement }
+    # Extraction drops the router's patches, so it follows the writes.
+    if {$placed eq "extract"} {
+        extract_parasitics -ext_model_file $::extraction_rules -for_timing
+    } elseif {$placed} {
+        estimate_parasitics -placement
+    }
 
+    set scenes [sta::scenes]
     set report $::work/$stage.timing.rpt
     set channel [open $report w]
-    puts $channel "$::level $stage: slow corner, constraints of the functional mode"
+    puts $channel "$::level $stage: corners [join [lmap scene $scenes { $scene name }] {, }], constraints of the functional mode"
     close $channel
-    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format summary >> $report
-    report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 >> $report
-    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format summary >> $report
+    foreach scene $scenes {
+        set name [$scene name]
+        report_checks -path_delay max -scenes $name -group_path_count 10 -sort_by_slack -format summary >> $report
+        report_checks -path_delay max -scenes $name -group_path_count 1 -fields {slew capacitance fanout} -digits 1 >> $report
+        report_checks -path_delay min -scenes $name -group_path_count 10 -sort_by_slack -format summary >> $report
+        report_checks -path_delay min -scenes $name -group_path_count 1 -fields {slew capacitance fanout} -digits 1 >> $report
+    }
     report_wns -digits 1 >> $report
     report_tns -digits 1 >> $report
     report_worst_slack -min -digits 1 >> $report
@@ -159,8 +243,28 @@ proc save_stage {stage {placed 0}} {
     dict set figures setup_slack_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]]
     dict set figures tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
     dict set figures hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]
+    if {[llength $scenes] > 1} {
+        foreach scene $scenes {
+            set name [$scene name]
+            dict set figures setup_slack_${name}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+            dict set figures tns_${name}_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+            dict set figures hold_${name}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+        }
+    }
+    set figures [dict merge $figures $extra]
     set channel [open $::work/$stage.figures w]
     dict for {name value} $figures { puts $channel "$name $value" }
     close $channel
     puts "$stage: [join [lmap {name value} $figures {string cat $name = $value}] {, }]"
+}
+
+# Figures of a saved stage
+proc read_figures {stage} {
+    set channel [open $::work/$stage.figures]
+    set figures {}
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} { dict set figures {*}$line }
+    }
+    close $channel
+    return $figures
 }

@@ -117,8 +117,8 @@ tapcell -tapcell_master $tap -endcap_master $tap -distance 25 \
 # Each chain's sample pins stand right under the lane's own rx pins, so
 # they join on a straight M5 wire. The clocks and the demodulator buses sit
 # at the centre of the south edge between lanes 1 and 2. The resets, APB
-# and scan pins run along the north edge. Every group follows the order of
-# the interface, bits from 0 upward, west to east.
+# and scan pins run along the north edge. Every group runs bits from 0
+# upward, west to east.
 proc port_bits {names} {
     set bits {}
     foreach name $names {
@@ -183,17 +183,44 @@ set centre_pins [port_bits {
 spread_pins $centre_pins $pin_layer [expr {[lindex $rx_span 1 1] + 2}] [expr {[lindex $rx_span 2 0] - 2}] 0
 incr placed [llength $centre_pins]
 
+# Each lane's chain pins stand right above the lane's own scan pins, at the
+# east end of its north edge, so that a chain leaves the lane and the die
+# on one straight wire. With every chain pin at the east end of the die,
+# lane 0's scan_out[0] crossed the die to scan_out[3] and missed the
+# functional port budget by 31.9 ps. The resets, APB, scan_en, test_mode
+# and the top's own chains fill the edge between lane 1's chains and lane
+# 2's.
+set chain_span {}
+foreach lane $lanes index {0 1 2 3} {
+    set low ""
+    set high ""
+    foreach kind {scan_in scan_out} {
+        for {set chain 0} {$chain < 4} {incr chain} {
+            set box [[$lane_master findMTerm "$kind\[$chain\]"] getBBox]
+            set x [expr {[lindex $lane_x $index] + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+            set pin "$kind\[[expr {3 + 4 * $index + $chain}]\]"
+            place_pin -pin_name $pin -layer $pin_layer -location [list $x $die_height] -force_to_die_boundary
+            if {$low eq "" || $x < $low} { set low $x }
+            if {$high eq "" || $x > $high} { set high $x }
+            incr placed
+        }
+    }
+    lappend chain_span [list $low $high]
+}
+
 set north_pins [port_bits {
     rst_core_n rst_sample_n
     pclk presetn psel penable pwrite paddr pwdata pstrb pprot prdata pready pslverr
-    scan_en test_mode scan_in scan_out
+    scan_en test_mode
+    scan_in[0] scan_in[1] scan_in[2] scan_out[0] scan_out[1] scan_out[2]
 }]
-spread_pins $north_pins $pin_layer $pin_corner_space [expr {$die_width - $pin_corner_space}] $die_height
+spread_pins $north_pins $pin_layer [expr {[lindex $chain_span 1 1] + 2}] [expr {[lindex $chain_span 2 0] - 2}] $die_height
 incr placed [llength $north_pins]
 
 if {$placed != [llength [$block getBTerms]]} {
     error "floorplan: [llength [$block getBTerms]] ports, $placed placed"
 }
-puts "floorplan: $placed pins, [llength $centre_pins] at the centre of the south edge, [llength $north_pins] on the north edge"
+puts "floorplan: $placed pins, [llength $centre_pins] at the centre of the south edge,\
+    [expr {[llength $north_pins] + 32}] on the north edge"
 
 save_stage floorplan

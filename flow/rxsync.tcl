@@ -48,6 +48,12 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
+# Core and sample reset pins, whose synchronizers stand at the pins. The
+# APB reset has 300 ps in hand and keeps its place among the APB logic.
+set reset_pins {rst_core_n rst_sample_n}
+set reset_cone_limit 20
+set reset_clock_levels 2
 
 # Scan: two chains on the core clock, one on the APB clock. The few
 # sample-clock flops of the top lead the APB chain behind a lockup latch.
@@ -62,3 +68,14 @@ set scan_guests {
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree and repair, in ps
+# The tree builder balances the top's flops against each lane's internal
+# latency, which the lane's timing views give at its clock pins.
+set clock_max_skew 30
+set clock_max_slew 45
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 5
+# Routed setup slack stays within this of the figure after the tree.
+set stage_margin 25

@@ -50,6 +50,7 @@ set clock_layers M4-M5
 
 # Placement
 set place_density 0.55
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Scan: three chains on the core clock, one on the sample clock
 set scan_chains {
@@ -60,3 +61,15 @@ set scan_chains {
 }
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree and repair, in ps
+# Port paths need their registers within 30 ps of the mean arrival, so the
+# tree gets no more skew than that.
+set clock_max_skew 30
+set clock_max_slew 45
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set setup_margin 10
+# Flat timing reads hold inside a lane a few ps worse than the lane alone.
+set hold_margin 6
+# Routed setup slack stays within this of the figure after the tree.
+set stage_margin 25

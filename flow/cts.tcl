@@ -1,0 +1,171 @@
+# Clock tree and repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage_scenes place
+read_constraints $sdc_func func
+set_wires
+set_barred_cells
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Take the SRAMs off their clock nets
+#
+# The tree builder puts SRAMs on a macro tree of their own, which clocks
+# them far ahead of the flops around them. They are hung on the register
+# tree once it stands.
+set srams {}
+foreach inst [macro_instances] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm clk]
+    lappend srams [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+# Build the trees of every clock
+clock_tree_synthesis -buf_list [cell_list clock.txt] -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -apply_ndr none
+report_cts
+
+# Collect the leaf nets of a tree: nets that reach register clock pins
+# through buffers alone, with the number of inversions on the way
+proc tree_leaves {root} {
+    set leaves {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inversions
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set name [$master getName]
+            if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $name]} {
+                incr registers
+            } elseif {[regexp {^(BUF|CKINV|INV)} $name]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] eq "NULL"} continue
+                lappend queue [list [$output getNet] [expr {$inversions + [string match *INV* $name]}]]
+            }
+        }
+        if {$registers} { lappend leaves [list $net $inversions $registers] }
+    }
+    return $leaves
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Hang each SRAM on the register tree
+#
+# An SRAM's clock pin sits at its top corner, a whole SRAM height above the
+# nearest row, so its own clock buffer stands at the mouth of the pin
+# channel under it and drives that wire and the 25 fF pin alone. The
+# buffer and the wire take about two tree levels, so the buffer is fed from
+# the net two levels above the nearest leaf that drives flops without
+# inversion. The SRAM then sees about the flops' insertion delay.
+foreach entry $srams {
+    lassign $entry inst root_name
+    set leaves {}
+    foreach leaf [tree_leaves [$block findNet $root_name]] {
+        lassign $leaf net inversions
+        if {$inversions % 2} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set leaf_inst [$driver getInst]
+        if {![regexp {^BUF} [[$leaf_inst getMaster] getName]]} continue
+        lappend leaves $leaf_inst
+    }
+    if {![llength $leaves]} { error "cts: no register leaf on $root_name for [$inst getName]" }
+
+    set pin_box [[$inst findITerm clk] getBBox]
+    set mouth_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set mouth_y [expr {[[$inst getBBox] yMin] - $units}]
+    set best ""
+    foreach leaf_inst $leaves {
+        lassign [$leaf_inst getLocation] x y
+        set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf_inst
+            set best_distance $distance
+        }
+    }
+    set feed [[$best findITerm A] getNet]
+    set parent [driver_of $feed]
+    if {$parent ne "" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
+    [$inst findITerm clk] connect $feed
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [$inst getName]/clk] \
+        -buffer_name sram_clkbuf -net_name sram_clk \
+        -location [list [expr {double($mouth_x) / $units}] [expr {double($mouth_y) / $units}]]
+    puts [format "cts: %s fed from %s, beside %s, %.1f um from the channel mouth" [$inst getName] \
+        [$feed getName] [$best getName] [expr {double($best_distance) / $units}]]
+}
+detailed_placement
+
+# Clock the reset pins' first registers two tree levels early
+#
+# A reset pin's bound ignores the capture clock, but its arrival counts
+# from its port budget above the tree's mean latency, which leaves the
+# functional mode about 40 ps from pin to register at the top. The shift
+# mode times the same paths for hold from the mean arrival, and the
+# registers' own clock came 20 to 27 ps after it. An earlier capture clock
+# serves the shift mode and changes nothing in the functional one.
+if {[info exists reset_pins]} {
+    foreach port $reset_pins {
+        foreach inst [port_cone $port] {
+            if {![[$inst getMaster] isSequential]} continue
+            set clock_pin [$inst findITerm CLK]
+            set net [$clock_pin getNet]
+            for {set level 0} {$level < $reset_clock_levels} {incr level} {
+                set driver [driver_of $net]
+                if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            $clock_pin disconnect
+            $clock_pin connect $net
+            puts "cts: [$inst getName] clocked from [$net getName]"
+        }
+    }
+}
+
+# Read the constraints of both modes on the built tree, so that port
+# budgets count from the registers' mean clock arrival at each corner
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+
+# Repair setup, then hold, in both modes at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# Pad only the ends below the margin. Without -hold_missed_only the repair
+# also pads ends that just meet it, and the scan shift paths, hundreds of
+# them a few ps above the margin, took over 700 buffers in one pass.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+
+# Stop on a Vt mix beyond the limit
+set figures [stage_figures]
+set fast_limit [lindex [cell_list vt.txt] end]
+if {[dict get $figures slvt_pct] > 100 * $fast_limit} {
+    error "cts: SLVT is [dict get $figures slvt_pct]% of the cells, over [expr {100 * $fast_limit}]%"
+}
+
+save_stage cts
