@@ -203,7 +203,7 @@ Cross-correlation and fine timing (lane and top)
   of I and Q of the reference sample (bit set means negative), so that
   c_t = (+-1) + j(+-1). Each lane computes
   X(n) = sum over t of r(n - XCORR_TAPS + 1 + t) conj(c_t), in full
-  precision, and its power |X|^2 shifted right by 14 and saturated to
+  precision, and its power ``|X|^2`` shifted right by 14 and saturated to
   24 bits. The top sums the four powers. The expected peak lies at
   T1 + REF_OFFSET + XCORR_TAPS - 1, where T1 is the first sample of the
   first long symbol, and about E + 499 + REF_OFFSET + XCORR_TAPS - 1 from
