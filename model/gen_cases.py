@@ -59,7 +59,22 @@ CASES = {
         "packet_gains": [[1.0, 0.0, 0.0, 0.0], [0.0, 1.0, 0.0, 0.0], [0.0, 0.0, 1.0, 0.0], [0.0, 0.0, 0.0, 1.0]],
         "settings": {"stream_len": 200},
     },
+    # Packet p places a synthetic peak on its strong chain and a second one,
+    # slightly lower, on its weak chain, shift samples later. Both are made of
+    # the reference taps themselves, so that one tap's share lost at the
+    # strong line, or gained at the weak one, moves the choice.
+    "xcorr": {
+        "seed": 18, "snr": 25, "cfo": 120e3, "packets": 2, "lead": 700, "symbols": 1,
+        "gains": [1.0, 0.8, 0.6, 0.9], "delays": [0, 0, 0, 0],
+        "settings": {"ref_offset": 416, "stream_len": 200},
+        "peaks": [{"strong": 0, "weak": 1, "shift": 8}, {"strong": 3, "weak": 2, "shift": -8}],
+    },
 }
+
+# The strong chain's correlation at its peak, so that |X|^2 reaches bit 31
+# and the upper half of the lane's squarer takes part in the choice
+PEAK_CORRELATION = 57600
+PEAK_MARGIN = 256
 
 
 def read_taps(path, taps):
@@ -126,6 +141,48 @@ def apply_chains(signal, case, leads, rng):
     return rows
 
 
+def pattern(signs, level):
+    """Return the I and Q of level times the reference taps, c_t = (+-1) + j(+-1)."""
+    return np.where(signs[:, 0], -level, level), np.where(signs[:, 1], -level, level)
+
+
+def combined_power(in_phase, quadrature, signs):
+    return sum(sync.lane_cross_correlation(in_phase[chain], quadrature[chain], signs)
+               for chain in range(channel.CHAINS))
+
+
+def place_peaks(case, in_phase, quadrature, starts, signs, ref_offset):
+    """Write the synthetic peaks into the first long symbol of each packet.
+
+    The weak peak gets the largest level that leaves it at least PEAK_MARGIN
+    below the strong one, which is less than one tap's share of the strong
+    peak.
+    """
+    taps = signs.shape[0]
+    strong_level = PEAK_CORRELATION // (2 * taps)
+    tap_share = ((PEAK_CORRELATION ** 2) - (PEAK_CORRELATION - 2 * strong_level) ** 2) >> 14
+    for packet, peak in enumerate(case["peaks"]):
+        first = starts[packet] + ref_offset
+        strong_line = first + taps - 1
+        weak_line = strong_line + peak["shift"]
+        span = slice(first, first + taps)
+        in_phase[peak["strong"], span], quadrature[peak["strong"], span] = pattern(signs, strong_level)
+
+        # Lower the weak peak until the strong one leads by the margin
+        weak_span = slice(first + peak["shift"], first + peak["shift"] + taps)
+        for level in range(2 * strong_level, 0, -1):
+            in_phase[peak["weak"], weak_span], quadrature[peak["weak"], weak_span] = pattern(signs, level)
+            power = combined_power(in_phase, quadrature, signs)
+            margin = int(power[strong_line]) - int(power[weak_line])
+            if margin >= PEAK_MARGIN:
+                break
+        if margin >= tap_share:
+            raise SystemExit(f"packet {packet}: margin {margin} is not below one tap's share {tap_share}")
+        print(f"  packet {packet}: peak {int(power[strong_line])} on chain {peak['strong']} at {strong_line}, "
+              f"{int(power[weak_line])} on chain {peak['weak']} at {weak_line} (level {level}), "
+              f"margin {margin}, one tap {tap_share}")
+
+
 def write_words(handle, in_phase, quadrature):
     """Write one line per sample, chain k in bits 24k+23 to 24k, I above Q."""
     for n in range(in_phase.shape[1]):
@@ -181,7 +238,11 @@ def generate(name, case, signs, ref_offset, taps, out_dir, outputs):
     t1_true = [start + min(case["delays"]) for start in starts]
     print(f"  {length} samples, {clipped} clipped components, true T1 {t1_true}")
 
-    settings = sync.Settings(taps=taps, ref_offset=ref_offset, reference=signs, **case.get("settings", {}))
+    options = {"taps": taps, "ref_offset": ref_offset, "reference": signs}
+    options.update(case.get("settings", {}))
+    settings = sync.Settings(**options)
+    if "peaks" in case:
+        place_peaks(case, in_phase, quadrature, t1_true, signs, settings.ref_offset)
     decisions = sync.run(in_phase, quadrature, settings, log=print)
     paired, extra = match(decisions, t1_true)
 
