@@ -12,12 +12,12 @@ ci-function:
 	@echo "ci: function checks of rxsync_lane"
 	$(SIGNOFF) run signoff/rxsync_lane.toml --only lock,design,bench --out $(CI_OUT)/ci_rxsync_lane
 
-# Constraints and taps before routing: the lane on its placed DEF, the top on its netlist
-ci-early: $(LANE)/place.odb $(LANE)/views/rxsync_lane.lef $(TOP)/synth.v
+# Constraints and taps before routing, each level on its placed DEF
+ci-early: $(LANE)/place.odb $(TOP)/place.odb
 	@echo "ci: early checks of rxsync_lane"
 	$(SIGNOFF) run signoff/rxsync_lane.toml --early $(LANE)/place.def --out $(CI_OUT)/ci_rxsync_lane_early
 	@echo "ci: early checks of rxsync"
-	$(SIGNOFF) run signoff/rxsync.toml --early $(TOP)/synth.v --out $(CI_OUT)/ci_rxsync_early
+	$(SIGNOFF) run signoff/rxsync.toml --early $(TOP)/place.def --out $(CI_OUT)/ci_rxsync_early
 
 # The project's own checks, each also on a bad input
 ci-checks: lane-check-floorplan check-floorplan-bad xprop xprop-bad
