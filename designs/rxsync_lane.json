@@ -41,23 +41,9 @@
     }
   ],
   "bench": {
-    "top": "rxsync_tb",
+    "top": "rxsync_lane_tb",
     "files": [
-      "rtl/common/sram_256x128.sv",
-      "rtl/top/apb_frontend.sv",
-      "rtl/top/cordic.sv",
-      "rtl/top/cordic_stage.sv",
-      "rtl/top/frame_sequencer.sv",
-      "rtl/top/mrc_combine.sv",
-      "rtl/top/nco.sv",
-      "rtl/top/out_align_fifo.sv",
-      "rtl/top/peak_tracker.sv",
-      "rtl/top/reset_distribution.sv",
-      "rtl/top/sync_control.sv",
-      "rtl/top/sync_regs.sv",
-      "rtl/top/vector_normalize.sv",
-      "rtl/top/rxsync.sv",
-      "tb/rxsync_tb.sv"
+      "tb/rxsync_lane_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -66,20 +52,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+error+limit+100",
-      "+test=reset_core +verilator+error+limit+100",
-      "+test=reset_sample +verilator+error+limit+100",
-      "+test=reset_apb +verilator+error+limit+100",
-      "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +verilator+error+limit+100",
-      "+test=backpressure +verilator+error+limit+100",
-      "+test=late +verilator+error+limit+100",
-      "+test=window +verilator+error+limit+100",
-      "+test=registers +verilator+error+limit+100",
-      "+test=ordering +verilator+error+limit+100",
-      "+test=cfo +verilator+error+limit+100",
-      "+test=noise +verilator+error+limit+100"
+      "+test=stream +verilator+error+limit+100",
+      "+test=flush +verilator+error+limit+100",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +verilator+error+limit+100",
+      "+test=overflow +verilator+error+limit+100",
+      "+test=fifo +verilator+error+limit+100",
+      "+test=ring +verilator+error+limit+100",
+      "+test=reference +verilator+error+limit+100",
+      "+test=cfo +verilator+error+limit+100"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/sync.py",
