@@ -311,7 +311,10 @@ with no error. ``pstrb`` is honoured per byte on RW registers.
        bit 2i+1: sign of Q); w from 0 to XCORR_TAPS/16 - 1
 
 An APB access takes at least four ``pclk`` cycles, since it crosses to the
-core. ``pslverr`` is set on an access that finds the core in reset; a write
+core. The block starts an access on ``psel`` and raises ``pready`` only
+after the crossing, when ``penable`` is high by the protocol, so it does not
+read ``penable``. It ignores ``pprot`` and ``paddr[1:0]``, because every
+register is a word. ``pslverr`` is set on an access that finds the core in reset; a write
 then changes nothing, a read returns 0.
 
 Where requests meet
