@@ -72,14 +72,14 @@ set_output_delay {*}$apb -max 400 [get_ports {scan_out[2]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[2]}]
 
 # Reset pins
-# Each reset pin has the default port budget on its own clock, so that the
-# timer sees its paths, and the bound below is what holds.
-set_input_delay {*}$core -max 400 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$sample -max 400 [get_ports rst_sample_n]
-set_input_delay {*}$sample -min 0 [get_ports rst_sample_n]
-set_input_delay {*}$apb -max 400 [get_ports presetn]
-set_input_delay {*}$apb -min 0 [get_ports presetn]
+# Each reset pin has the default port budget, so that the timer sees its
+# paths, and the bound below is what holds. The budget counts from the APB
+# tree, the shallowest, for all three. The bound ignores the capture clock
+# but not the reference of the budget, and the core tree's mean latency
+# (about 450 ps at SS, since it waits for the lanes' own) left about 40 ps
+# of it between pin and synchronizer.
+set_input_delay {*}$apb -max 400 [get_ports {rst_core_n rst_sample_n presetn}]
+set_input_delay {*}$apb -min 0 [get_ports {rst_core_n rst_sample_n presetn}]
 # Each reset pin is asynchronous to every clock and enters through its
 # reset synchronizer, so its paths are bounded to one core period.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_core_n rst_sample_n presetn}]

@@ -113,27 +113,6 @@ proc read_constraints {sdc {mode ""}} {
     puts "constraints: read $sdc"
 }
 
-# Cells behind a port up to its first registers, registers included
-proc port_cone {port} {
-    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    set found {}
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || $inst in $found} continue
-            lappend found $inst
-            if {[$master isSequential]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-            }
-        }
-    }
-    return $found
-}
-
 # Wire values and routing layers
 proc set_wires {} {
     source $::tech_dir/rc.tcl
@@ -243,12 +222,16 @@ proc save_stage {stage {placed 0} {extra {}}} {
     dict set figures setup_slack_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]]
     dict set figures tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
     dict set figures hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]
+    # Each scene, and the functional mode's under the corner's name alone
     if {[llength $scenes] > 1} {
         foreach scene $scenes {
-            set name [$scene name]
-            dict set figures setup_slack_${name}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
-            dict set figures tns_${name}_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
-            dict set figures hold_${name}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+            set names [list [$scene name]]
+            if {[regexp {^func_(.+)$} [$scene name] -> corner]} { lappend names $corner }
+            foreach name $names {
+                dict set figures setup_slack_${name}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+                dict set figures tns_${name}_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+                dict set figures hold_${name}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+            }
         }
     }
     set figures [dict merge $figures $extra]

@@ -25,6 +25,10 @@ foreach inst [macro_instances] {
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
 # Build the trees of every clock
+#
+# The tree builder takes a hardened block's clock pin with the tree delay
+# that its timing view gives, so the top's flops are balanced against the
+# lanes' own registers.
 clock_tree_synthesis -buf_list [cell_list clock.txt] -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -apply_ndr none
 report_cts
@@ -111,32 +115,6 @@ foreach entry $srams {
         [$feed getName] [$best getName] [expr {double($best_distance) / $units}]]
 }
 detailed_placement
-
-# Clock the reset pins' first registers two tree levels early
-#
-# A reset pin's bound ignores the capture clock, but its arrival counts
-# from its port budget above the tree's mean latency, which leaves the
-# functional mode about 40 ps from pin to register at the top. The shift
-# mode times the same paths for hold from the mean arrival, and the
-# registers' own clock came 20 to 27 ps after it. An earlier capture clock
-# serves the shift mode and changes nothing in the functional one.
-if {[info exists reset_pins]} {
-    foreach port $reset_pins {
-        foreach inst [port_cone $port] {
-            if {![[$inst getMaster] isSequential]} continue
-            set clock_pin [$inst findITerm CLK]
-            set net [$clock_pin getNet]
-            for {set level 0} {$level < $reset_clock_levels} {incr level} {
-                set driver [driver_of $net]
-                if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-                set net [[[$driver getInst] findITerm A] getNet]
-            }
-            $clock_pin disconnect
-            $clock_pin connect $net
-            puts "cts: [$inst getName] clocked from [$net getName]"
-        }
-    }
-}
 
 # Read the constraints of both modes on the built tree, so that port
 # budgets count from the registers' mean clock arrival at each corner

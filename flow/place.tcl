@@ -10,55 +10,40 @@ set_barred_cells
 # Settle the scan enable buffers and the stitched nets
 global_placement -timing_driven -incremental -density $place_density
 
-# Pull the first cells behind each reset pin to the pin
-#
-# A reset pin is bounded to one core period from the pin, and its arrival
-# counts from the port budget above the tree's mean latency. At the top
-# that latency is about 410 ps, because the tree waits for the lanes' own,
-# which leaves about 70 ps from the pin to the synchronizer. The placer
-# sees no tree yet and put the synchronizers 40 um from their pins, 12 ps
-# short after the tree. The cells up to the first registers are moved next
-# to the pin, and legalizing finds their sites.
 set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-if {[info exists reset_pins]} {
-    set core [$block getCoreArea]
-    foreach port $reset_pins {
-        set bterm [$block findBTerm $port]
-        set pin_box [$bterm getBBox]
-        set x [expr {max([$core xMin], min([$core xMax] - 2 * $units, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
-        set y [expr {[$core yMax] - int(2 * $row_height * $units)}]
-        set moved [port_cone $port]
-        foreach inst $moved { $inst setLocation $x $y }
-        if {[llength $moved] > $reset_cone_limit} {
-            error "place: $port reaches [llength $moved] cells before its registers, over $reset_cone_limit"
-        }
-        puts "place: [llength $moved] cells behind $port moved to its pin"
-    }
-}
 
-# Buffer each input that meets logic
+# Buffer each input that meets logic or a block
 #
 # Sign-off wants a buffer or a register behind every port, and synthesis
 # puts the reset gate of a few boundary registers straight on their ports.
-# The buffers are kept from repair, which would take them out again.
+# An input into a block gets one too, since its hold delay cells must
+# stand behind a buffer: sign-off counts a delay cell as logic, and repair
+# puts none on a bare port net. Repair may also take out a port's buffer,
+# so a port's own buffer, new or already there, is kept from repair.
 set port_buffers 0
+set kept_buffers 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set logic 0
-    foreach iterm [$net getITerms] {
+    set loads [$net getITerms]
+    set registers 0
+    foreach iterm $loads {
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [$master isSequential] || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
-        set logic 1
+        if {[$master isSequential] && ![$master isBlock]} { incr registers }
     }
-    if {!$logic} continue
+    if {$registers == [llength $loads]} continue
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[$first getMaster] getName]]} {
+        set_dont_touch [get_cells [$first getName]]
+        incr kept_buffers
+        continue
+    }
     set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net]
     set_dont_touch [get_cells [get_full_name $buffer]]
     incr port_buffers
 }
-puts "place: $port_buffers inputs that met logic buffered"
+puts "place: $port_buffers inputs buffered, $kept_buffers port buffers kept"
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement

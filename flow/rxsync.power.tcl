@@ -44,13 +44,16 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [e
     -spacing [expr {$m9_pitch / 2 - $m9_width}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Cut pitches keep the upper vias apart by the kit's spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Cut pitches keep the upper vias apart by the kit's spacing rules. Each
+# stack from M5 to M8 gets at most two rows of cuts, because its M6 pad
+# would otherwise span the whole M8 strap, over the kit's widest M6 of
+# 640 nm (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the lanes' M5 straps to the M8 straps that cross them
 define_pdn_grid -name lanes -macro -cells {rxsync_lane} -voltage_domains CORE -halo $lane_halo
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # Join the SRAMs' M4 supply bars to the M5 straps that cross them
 define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE -halo $sram_halo
@@ -70,5 +73,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $open_pins]} { error "power: unconnected supply pins: [lrange $open_pins 0 20]" }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Write the feed points of the chip's grid for the drop analysis, every
+# feed_pitch along each M9 strap
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set channel [open $work/power_sources.txt w]
+puts $channel "# net layer x_um y_um"
+foreach net {VDD VSS} {
+    set count 0
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            set x0 [expr {double([$wire xMin]) / $units}]
+            set y0 [expr {double([$wire yMin]) / $units}]
+            set x1 [expr {double([$wire xMax]) / $units}]
+            set y1 [expr {double([$wire yMax]) / $units}]
+            if {$x1 - $x0 > $y1 - $y0} {
+                set y [expr {($y0 + $y1) / 2}]
+                for {set x [expr {$x0 + $feed_pitch / 2}]} {$x < $x1} {set x [expr {$x + $feed_pitch}]} {
+                    puts $channel [format "%s M9 %.3f %.3f" $net $x $y]
+                    incr count
+                }
+            } else {
+                set x [expr {($x0 + $x1) / 2}]
+                for {set y [expr {$y0 + $feed_pitch / 2}]} {$y < $y1} {set y [expr {$y + $feed_pitch}]} {
+                    puts $channel [format "%s M9 %.3f %.3f" $net $x $y]
+                    incr count
+                }
+            }
+        }
+    }
+    puts "power: $net has $count feed points on M9"
+}
+close $channel
 
 save_stage power

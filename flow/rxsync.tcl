@@ -41,6 +41,9 @@ set m8_width 1.6
 set m8_pitch 10.8
 set m9_width 1.6
 set m9_pitch 21.6
+set stack_rows 2
+# The chip's grid feeds each M9 strap at points this far apart.
+set feed_pitch 50.0
 
 # Routing
 set signal_layers M2-M7
@@ -49,11 +52,6 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L
-# Core and sample reset pins, whose synchronizers stand at the pins. The
-# APB reset has 300 ps in hand and keeps its place among the APB logic.
-set reset_pins {rst_core_n rst_sample_n}
-set reset_cone_limit 20
-set reset_clock_levels 2
 
 # Scan: two chains on the core clock, one on the APB clock. The few
 # sample-clock flops of the top lead the APB chain behind a lockup latch.
@@ -67,7 +65,11 @@ set scan_guests {
 }
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_enable_fanout 24
-set scan_enable_buffer BUFx4_ASAP7_75t_L
+# The scan enable is held constant in both modes, so repair never sees its
+# slew. With BUFx4 throughout, the top's trees reached 353 ps at the upper
+# levels and 336 ps at the leaves at SS, against a limit of 320.
+set scan_enable_buffer BUFx6f_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 
 # Clock tree and repair, in ps
 # The tree builder balances the top's flops against each lane's internal
@@ -76,6 +78,9 @@ set clock_max_skew 30
 set clock_max_slew 45
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
-set hold_margin 5
+# Sign-off picks the reference register of the port budgets at each
+# corner alone and read port hold up to 6 ps below the flow's figure, and
+# flat timing reads hold inside a lane a few ps worse than the lane alone.
+set hold_margin 10
 # Routed setup slack stays within this of the figure after the tree.
 set stage_margin 25

@@ -61,6 +61,9 @@ set scan_chains {
 }
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+# The scan enable is held constant in both modes, so repair never sees its
+# slew. Upper levels drive a stronger cell, as at the top.
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 
 # Clock tree and repair, in ps
 # Port paths need their registers within 30 ps of the mean arrival, so the
@@ -69,7 +72,9 @@ set clock_max_skew 30
 set clock_max_slew 45
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
-# Flat timing reads hold inside a lane a few ps worse than the lane alone.
-set hold_margin 6
+# Sign-off picks the reference register of the port budgets at each
+# corner alone and read port hold up to 6 ps below the flow's figure, and
+# flat timing reads hold inside a lane a few ps worse than the lane alone.
+set hold_margin 10
 # Routed setup slack stays within this of the figure after the tree.
 set stage_margin 25

@@ -230,6 +230,7 @@ proc split_groups {loads limit} {
 
 set enable_net [port_net scan_en]
 set buffer_master [$db findMaster $scan_enable_buffer]
+set trunk_master [$db findMaster $scan_enable_trunk_buffer]
 
 # Take out buffers that repair put on scan_en during global placement
 proc collapse_buffers {root net} {
@@ -265,7 +266,8 @@ while {[llength $loads] > $scan_enable_fanout} {
     set index 0
     foreach group [split_groups $loads $scan_enable_fanout] {
         set name "scan_en_l${level_number}_$index"
-        set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+        set master [expr {$level_number == 1 ? $buffer_master : $trunk_master}]
+        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
         set net [odb::dbNet_create $block $name]
         set x 0
         set y 0
