@@ -16,7 +16,7 @@ RTL_COMMON := rtl/rxsync_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 CELL_LISTS := $(sort $(wildcard flow/cells/*.txt))
-LAYOUT_COMMON := flow/common.tcl $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
+LAYOUT_COMMON := flow/common.tcl $(wildcard flow/*.layer_rc.tcl) $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
 
 .PHONY: all lane lane-tech lane-synth lane-floorplan lane-power lane-scan lane-global-place \
         lane-stitch lane-place lane-picture lane-cts lane-global-route lane-route lane-views lane-abstract \

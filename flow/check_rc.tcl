@@ -27,6 +27,15 @@ if {![file readable $rc_file]} { error "check_rc: cannot read the layer RC file 
 set channel [open $rc_file]
 set rc_text [read $channel]
 close $channel
+
+# Append the level's fitted layer RC, which the flow sources after the kit's
+set fitted_file [file join $flow_dir $level.layer_rc.tcl]
+if {![info exists ::env(CHECK_RC)] && [file exists $fitted_file]} {
+    set channel [open $fitted_file]
+    append rc_text \n [read $channel]
+    close $channel
+    set rc_file "$rc_file and $fitted_file"
+}
 set estimate {}
 foreach line [split $rc_text \n] {
     if {![regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+(.*)$} $line -> layer options]} continue
@@ -269,7 +278,10 @@ puts [format "check_rc: %d worst setup paths on extracted wires, slack %.1f to %
     [expr {1e12 * [lindex $paths 0 4]}] [expr {1e12 * [lindex $paths end 4]}]]
 
 # Time the same paths on the estimate of the routed wires
-source $rc_file
+source [lindex $rc_file 0]
+if {![info exists ::env(CHECK_RC)] && [file exists $fitted_file]} {
+    source $fitted_file
+}
 set_wire_rc -signal -layers $signal_wire_layers
 set_wire_rc -clock -layers $clock_wire_layers
 estimate_parasitics -global_routing

@@ -116,6 +116,13 @@ proc read_constraints {sdc {mode ""}} {
 # Wire values and routing layers
 proc set_wires {} {
     source $::tech_dir/rc.tcl
+
+    # Take the level's layer RC fitted to extraction, where it exists
+    set fitted [file join $::flow_dir $::level.layer_rc.tcl]
+    if {[file exists $fitted]} {
+        source $fitted
+        puts "wires: layer RC fitted to extraction from $fitted"
+    }
     set_wire_rc -signal -layers $::signal_wire_layers
     set_wire_rc -clock -layers $::clock_wire_layers
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
