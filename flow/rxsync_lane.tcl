@@ -59,10 +59,12 @@ set scan_chains {
     {clk_core 2}
     {clk_sample 3}
 }
-set scan_enable_fanout 24
-set scan_enable_buffer BUFx4_ASAP7_75t_L
 # The scan enable is held constant in both modes, so repair never sees its
-# slew. Upper levels drive a stronger cell, as at the top.
+# slew. Upper levels drive a stronger cell, as at the top. A fanout of 24
+# left 343 ps of slew at the leaf buffers' inputs at SS, over the 320 ps
+# limit, so each buffer drives 16.
+set scan_enable_fanout 16
+set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 
 # Clock tree and repair, in ps
