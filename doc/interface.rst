@@ -510,6 +510,14 @@ Pin order
 South edge, west to east: ``rx0_*``, under lane 0; ``rx1_*`` under lane 1;
 then ``clk_sample``, ``clk_core``, ``out_*`` and ``sb_*`` at the centre; then
 ``rx2_*`` and ``rx3_*`` under lanes 2 and 3. Within each group, bits run from
-the valid to data bit 0 upward, west to east. North edge, west to east: the
-resets, APB, then ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``.
+the valid to data bit 0 upward, west to east.
+
+North edge, west to east, all on M7: lane 0's chains (``scan_in[3]`` to
+``scan_in[6]``, then ``scan_out[3]`` to ``scan_out[6]``), each pin above the
+lane's own pin of the same chain; lane 1's chains 7 to 10 in the same way;
+then ``rst_core_n``, ``rst_sample_n``, ``pclk``, ``presetn``, the APB
+signals, ``scan_en``, ``test_mode`` and the top's chains 0 to 2 (scan inputs,
+then outputs); then lane 2's chains 11 to 14 and lane 3's chains 15 to 18
+above their lanes. A lane's chain output thus reaches its pin over the lane
+itself, inside the 400 ps that the functional mode allows every port.
 East and west have no pins.

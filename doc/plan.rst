@@ -89,7 +89,10 @@ synchronous reset or none, because the kit's scan flop has no asynchronous
 reset. In ``test_mode`` each synchronizer output is replaced by its reset pin.
 
 A clock gate is open while its domain is in reset, so every gated flop sees
-the reset edges. The outcome of each reset alone, and its minimum length, are
+the reset edges. In the constraints each reset pin is bounded by a maximum
+delay of one core period into its synchronizer, and its 400 ps port budget
+counts from ``pclk``, because the core tree's latency, which is balanced to
+the lanes', would leave little of the budget on ``clk_core``. The outcome of each reset alone, and its minimum length, are
 given in the interface document (Interface, Resets).
 
 Data flow
@@ -371,6 +374,16 @@ taps, the nearest, is kept. With every register kept, the lane then has
 The top's aspect ratio is 2.32:1 rather than 2.4:1, because the lanes fix the
 width and the output SRAMs fix the band's height. Reaching 2.4:1 would only
 add empty width.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first whole sign-off of both levels on. The
+outline is fixed with it: the lane die is 108.648 x 112.320 um (core
+106.488 x 110.160 um at 53% starting utilization), and the top die is
+478.872 x 206.280 um with the four lanes 4 um from its south edge and
+channels of 11.9 um. Every later RTL change names its reason (a report, a
+review row or a failing test) in its commit.
 
 Floorplan
 ---------

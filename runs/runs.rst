@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Figures are at SS
-(0.63 V, 100 C) with 5% OCV derates and the locked uncertainties, scan flops
-and clock gates in, ideal clocks before the clock tree. The SRAM views are
-typical-only with a 10% derate, so every timing figure here is an estimate.
+Each row is one run of the flow that decided something. Figures are the
+flow's own, at SS (0.63 V, 100 C) with 5% OCV derates and the locked
+uncertainties, scan flops and clock gates in: ideal clocks up to placement,
+propagated clocks after the tree. Hold is the worst of SS and FF. The SRAM
+views are typical-only with a 10% derate, so every timing figure here is an
+estimate.
 The record of each run is in the file named in the last column.
 
 .. list-table::
@@ -82,3 +84,27 @@ The record of each run is in the file named in the last column.
      - 25,499
      - 3,612
      - first_placement.rst
+   * - 6
+     - 139917c
+     - lane
+     - routed, GDS, sign-off
+     - +19.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 23,654
+     - 3,591
+     - routed_signoff.rst
+   * - 7
+     - 139917c
+     - top
+     - routed, GDS, sign-off
+     - +66.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 34,629
+     - 4,430
+     - routed_signoff.rst
