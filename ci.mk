@@ -24,3 +24,20 @@ ci-checks: lane-check-floorplan check-floorplan-bad xprop xprop-bad
 
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "ci: all steps passed"
+
+# Whole sign-off of both levels from a clean checkout, and the project's
+# own scripts on the routed layouts. Every step runs; the target fails at
+# the end if any of them failed.
+OWN_CHECKS = lane-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
+             lane-check-rc top-check-rc check-flat top-check-ir xprop
+
+.PHONY: signoff
+signoff: lane top handoff
+	@failed=""; \
+	$(SIGNOFF) run signoff/rxsync_lane.toml || failed="$$failed rxsync_lane"; \
+	$(SIGNOFF) run signoff/rxsync.toml -j 8 || failed="$$failed rxsync"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own script passed"
