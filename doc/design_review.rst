@@ -37,7 +37,7 @@ plan and the requirements, in which nothing was run.
        valids in the same cycle, and an overflow in any lane flushes all
        four.
      - bench: every output word checked chain by chain against the input at
-       the same index, in every run; bench ``resets`` (release in each phase)
+       the same index, in every run; bench ``reset_all`` (random start, release in each phase) and ``reset_core``, ``reset_sample``
    * - R3
      - After a flush only the subtracted history term was zeroed. The new
        product still read the unwritten delay line, so P went unknown in a
@@ -47,8 +47,8 @@ plan and the requirements, in which nothing was run.
      - A fill counter zeroes both the delayed sample and the history term
        until 256 samples are written. The top's history and the ring are
        read only where written since the flush.
-     - four-state simulation after reset (Poppy); gate-level runs from random
-       and all-ones starts
+     - four-state simulation after reset (``make xprop``); sign-off gatesim
+       from three random starts and all ones, both levels
    * - R4
      - A correlator on the first 64 samples of the long symbol peaks at
        T1 + 63, so taking the peak as T1 started 63 samples late. The 320 MHz
@@ -67,8 +67,8 @@ plan and the requirements, in which nothing was run.
      - high
      - Two iterations a cycle in SLVT, 16 iterations in 8 cycles, the first
        output sample at phase zero; the latency plan is 23 cycles.
-     - placed timing of the top at SS; bench
-       ``FIGURE start_latency_cycles``, goal 30
+     - routed timing of the top at SS (+66.8 ps, CORDIC paths); bench
+       ``FIGURE start_latency_cycles`` 13, goal 30
    * - R6
      - A back-off of 128 needed a sample 1,546 samples behind the writer, more
        than the ring holds, so the stream opened with samples of T2.
@@ -82,8 +82,9 @@ plan and the requirements, in which nothing was run.
      - medium
      - The ``clock_gate`` wrapper opens the gate while its domain is in
        reset, and the minimum reset lengths cover the gated flops.
-     - bench ``resets`` (core reset in mid-stream, every output checked in
-       the first cycle after release); four-state simulation
+     - bench ``reset_core`` (core reset in mid-stream, every output checked
+       in the first cycle after release); four-state simulation (``make
+       xprop``)
    * - R8
      - Five 42 um SRAMs with pins on one side do not fit along one lane edge
        in the planned columns; a fifth set behind another has its pins
@@ -100,7 +101,8 @@ plan and the requirements, in which nothing was run.
      - medium
      - Split of 0.5% in a lane and 2.0% at the top, feed model stated, M8 and
        M9 straps sized for 3 W/mm2.
-     - sign-off ``ir`` at both levels
+     - sign-off ``ir`` of the lane (0.44%); the top's own IR check (VSS
+       2.23%, open)
    * - R10
      - The locked cell ceilings are twice the estimates, so they admit 1.5
        times that after synthesis.
@@ -119,7 +121,8 @@ plan and the requirements, in which nothing was run.
        on the sideband, and at each new start the FIFO discards all but the
        word already offered.
      - bench ``workload`` (markers, end words), bench ``backpressure``
-       (held ``out_ready``, then a new start)
+       (a new start with ``out_ready`` held low, after a stop and after a
+       flush)
    * - S2
      - The lane's supply pins are its whole M5 straps. Taken as ideal sources
        in the lane run, and as the end of the top run, the drop along M5
@@ -127,4 +130,4 @@ plan and the requirements, in which nothing was run.
      - medium
      - The M8 strap positions over the lanes are fixed in the plan, and the
        lane's IR sources are placed only at those M5 crossings.
-     - sign-off ``ir`` of the lane with those sources
+     - sign-off ``ir`` of the lane with those sources (0.44% against 0.5%)
