@@ -46,7 +46,24 @@ the lane gives SIGNOFF PASS with all 27 checks::
 
     SIGNOFF PASS rxsync_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-TOP_SUMMARY
+The top reads +80.9 ps setup and +7.5 ps hold in the sign-off. 25 checks
+pass, ``levels`` among them now that the lane passes; three fail and one is
+open::
+
+    OPEN  mutants      24 of 30 caught (0 others proved equivalent, 1 set aside)
+    FAIL  drc          rule/M4.W.3: 1734 of 'M4 vertical width may not be an even
+                       integer multiple of its minimum width'
+    ERROR power, ir    power.macro_mw: fakeram7_256x32 must be a macro of the layout
+    SIGNOFF FAIL rxsync (not signed off): 25 passed; failed: power, ir, drc; open: mutants
+
+The M4.W.3 markers are the 96 nm M4 pads that the power grid puts on the
+SRAMs' supply bars, in the lanes' SRAM rows and at the top's three SRAMs.
+The lane's own DRC passes because it checks 36 of its 132 windows. The
+power and IR checks stop on the locked macro power of the 256x32 SRAM,
+which lies only inside the lanes; the project's own IR check stands in.
+The mutant count was 25 of 30 in CI on the same RTL and bench: a mutant
+whose proof is undecided within the time limit counts as a survivor, so
+the figure moves with the machine's load.
 
 Changes that this pass needed
 -----------------------------

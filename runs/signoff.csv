@@ -1,4 +1,18 @@
 name,figure,value
+rxsync,bench_readout_cycles_per_sample,3
+rxsync,bench_start_latency_cycles,13
+rxsync,cell_area_um2,4429.7
+rxsync,core_area_um2,97306.5
+rxsync,die_area_um2,98781.7
+rxsync,excepted_endpoints,292
+rxsync,exceptions,20
+rxsync,hold_slack_ns,0.0075
+rxsync,max_delays_ns,0.9
+rxsync,period_ns,0.909
+rxsync,setup_slack_ns,0.080931
+rxsync,synth_cells,21011
+rxsync,timed_endpoints,20479
+rxsync,wire_length_um,277322
 rxsync_lane,bench_cycles,34466
 rxsync_lane,cell_area_um2,3591.24
 rxsync_lane,core_area_um2,7130.44
