@@ -23,7 +23,7 @@ ci-early: $(LANE)/place.odb $(TOP)/place.odb
 ci-checks: lane-check-floorplan check-floorplan-bad xprop xprop-bad
 
 ci: ci-function ci-flow ci-early ci-checks
-	@echo "ci: all steps passed"
+	@echo "ci: 4 passed, 0 failed"
 
 # Whole sign-off of both levels from a clean checkout, and the project's
 # own scripts on the routed layouts. Every step runs; the target fails at
