@@ -21,3 +21,11 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV)
 
 # Four-state simulation of a bench: top, file list, extra options
 SIM_RUN = $(SIM) sim --threads $(THREADS) --timescale 1ns/1ps --seed 1 --top $(1) -f $(2) $(3)
+
+# Stop at once when a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH), $(PNR), $(SIM) and $(EQUIV) found"
