@@ -22,7 +22,7 @@ ci-early: $(LANE)/place.odb $(TOP)/place.odb
 # The project's own checks, each also on a bad input
 ci-checks: lane-check-floorplan check-floorplan-bad xprop xprop-bad
 
-ci: ci-function ci-flow ci-early ci-checks
+ci: tools-check ci-function ci-flow ci-early ci-checks
 	@echo "ci: 4 passed, 0 failed"
 
 # Whole sign-off of both levels from a clean checkout, and the project's
