@@ -11,6 +11,10 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# The router's own commands for the flow's steps
+PNR_HOOKS := tools/router_hooks.tcl
+export FLOW_HOOKS := $(PNR_HOOKS)
+
 # Simulation and equivalence
 SIM := poppy
 EQUIV := eqcheck
