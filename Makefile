@@ -16,12 +16,12 @@ RTL_COMMON := rtl/rxsync_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 CELL_LISTS := $(sort $(wildcard flow/cells/*.txt))
-LAYOUT_COMMON := flow/common.tcl $(wildcard flow/*.layer_rc.tcl) $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
+LAYOUT_COMMON := flow/common.tcl $(PNR_HOOKS) $(wildcard flow/*.layer_rc.tcl) $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
 
 .PHONY: all lane lane-tech lane-synth lane-floorplan lane-power lane-scan lane-global-place \
-        lane-stitch lane-place lane-picture lane-cts lane-global-route lane-route lane-views lane-abstract \
+        lane-stitch lane-place lane-picture lane-cts lane-global-route lane-route lane-eco lane-views lane-abstract \
         lane-equiv top top-synth top-floorplan top-power \
-        top-scan top-global-place top-stitch top-place top-picture top-cts top-global-route top-route top-views \
+        top-scan top-global-place top-stitch top-place top-picture top-cts top-global-route top-route top-eco top-views \
         handoff ci ci-flow clean-lane clean-top FORCE
 
 all: lane top
@@ -114,11 +114,18 @@ $(LANE)/global_route.key: $(LANE)/cts.odb flow/global_route.tcl flow/rxsync_lane
 $(LANE)/global_route.odb: $(LANE)/global_route.key
 	$(LANE_ENV) $(call layout,global_route,global_route.tcl)
 
-$(LANE)/final.key: $(LANE)/global_route.odb flow/route.tcl flow/rxsync_lane.tcl \
+$(LANE)/route.key: $(LANE)/global_route.odb flow/route.tcl flow/rxsync_lane.tcl \
+                   constraints/rxsync_lane.func.sdc constraints/rxsync_lane.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(LANE)/route.odb: $(LANE)/route.key
+	$(LANE_ENV) $(call layout,route,route.tcl)
+
+# Lane: timing ECO on the routed layout, which writes the final layout
+$(LANE)/final.key: $(LANE)/route.odb flow/eco.tcl flow/rxsync_lane.tcl \
                    constraints/rxsync_lane.func.sdc constraints/rxsync_lane.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
 	$(key)
 $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/final.key
-	$(LANE_ENV) $(call layout,route,route.tcl)
+	$(LANE_ENV) $(call layout,eco,eco.tcl)
 
 $(LANE)/gds.key: $(LANE)/final.odb flow/gds.tcl $(LAYOUT_COMMON) tools/tools.mk FORCE
 	$(key)
@@ -161,6 +168,7 @@ lane-place: $(LANE)/place.odb
 lane-picture: $(LANE)/place.png
 lane-cts: $(LANE)/cts.odb
 lane-global-route: $(LANE)/global_route.odb
+lane-eco: $(LANE)/final.odb
 lane-route: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/final.png
 lane-views: $(LANE)/views/rxsync_lane.lef $(LANE_LIBS)
 lane-abstract: lane-views
@@ -230,11 +238,18 @@ $(TOP)/global_route.key: $(TOP)/cts.odb flow/global_route.tcl flow/rxsync.tcl co
 $(TOP)/global_route.odb: $(TOP)/global_route.key
 	$(TOP_ENV) $(call layout,global_route,global_route.tcl)
 
-$(TOP)/final.key: $(TOP)/global_route.odb flow/route.tcl flow/rxsync.tcl \
+$(TOP)/route.key: $(TOP)/global_route.odb flow/route.tcl flow/rxsync.tcl \
+                  constraints/rxsync.func.sdc constraints/rxsync.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(TOP)/route.odb: $(TOP)/route.key
+	$(TOP_ENV) $(call layout,route,route.tcl)
+
+# Top: timing ECO on the routed layout, which writes the final layout
+$(TOP)/final.key: $(TOP)/route.odb flow/eco.tcl flow/rxsync.tcl \
                   constraints/rxsync.func.sdc constraints/rxsync.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
 	$(key)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.key
-	$(TOP_ENV) $(call layout,route,route.tcl)
+	$(TOP_ENV) $(call layout,eco,eco.tcl)
 
 $(TOP)/gds.key: $(TOP)/final.odb $(LANE)/final.gds flow/gds.tcl $(LAYOUT_COMMON) tools/tools.mk FORCE
 	$(key)
@@ -266,6 +281,7 @@ top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
+top-eco: $(TOP)/final.odb
 top-route: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 top-views: $(TOP)/views/rxsync.lef $(TOP_LIBS)
 top: top-place top-picture top-route

@@ -307,3 +307,25 @@ ir-bad: $(TOP_DIR)/final.odb $(TOP_DIR)/power_sources.txt $(IR_LANE_REPORT) flow
 	    { echo "ir-bad: FAIL, no drop miss for $$net"; exit 1; }; \
 	done
 	@echo "ir-bad: PASS, the check failed on the drop of VDD and of VSS"
+
+# ECO stage on a missed clock
+#
+# The lane's routed layout goes through the ECO stage again against a core
+# clock of 880 ps, which it misses by some ps. The stage must change cells
+# and end with setup met on the tighter clock.
+ECO_CHECK = $(BUILD)/eco
+.PHONY: eco-repair
+
+eco-repair: $(LANE)/route.odb flow/eco.tcl
+	@mkdir -p $(ECO_CHECK)
+	cp $(LANE)/route.odb $(LANE)/route.figures $(ECO_CHECK)/
+	sed 's/-period 909 /-period 880 /' constraints/rxsync_lane.func.sdc > $(ECO_CHECK)/tight.sdc
+	@grep -q -- '-period 880 ' $(ECO_CHECK)/tight.sdc || { echo "eco-repair: FAIL, no core clock to tighten"; exit 1; }
+	@echo "eco-repair: ECO of the routed lane against a core clock of 880 ps"
+	FLOW_LEVEL=rxsync_lane FLOW_WORK=$(ECO_CHECK) FLOW_TECH=$(TECH) FLOW_SDC=$(ECO_CHECK)/tight.sdc \
+	  FLOW_SDC_SHIFT=constraints/rxsync_lane.shift.sdc $(PNR_RUN) -log $(ECO_CHECK)/eco.log flow/eco.tcl > /dev/null
+	@head -2 $(ECO_CHECK)/eco.rpt
+	@awk 'NR == 1 { if ($$4 + 0 >= 0) { print "eco-repair: FAIL, the routed lane met the tighter clock"; exit 1 } \
+	               if ($$7 + 0 < 0) { print "eco-repair: FAIL, setup still missed after the ECO"; exit 1 } } \
+	      NR == 2 { if ($$2 + $$4 + $$6 == 0) { print "eco-repair: FAIL, the ECO changed no cell"; exit 1 } }' $(ECO_CHECK)/eco.rpt
+	@echo "eco-repair: PASS, the ECO stage repaired the missed setup"

@@ -29,7 +29,7 @@ ci: tools-check ci-function ci-flow ci-early ci-checks
 # own scripts on the routed layouts. Every step runs; the target fails at
 # the end if any of them failed.
 OWN_CHECKS = lane-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
-             lane-check-rc top-check-rc check-flat top-check-ir xprop
+             lane-check-rc top-check-rc check-flat top-check-ir xprop eco-repair
 
 .PHONY: signoff
 signoff: lane top handoff

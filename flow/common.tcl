@@ -10,6 +10,38 @@ source $tech_dir/kit.tcl
 set blocks {}
 source $flow_dir/$level.tcl
 
+# Steps that differ between routers
+#
+# The file that FLOW_HOOKS names gives the router's own commands for them.
+# Without it the settings stay empty, routed repair takes the incremental
+# sequence, and the checks and the GDS writer stop the stage.
+proc stage_settings {} {}
+
+proc repair_routed {hold_margin route_args} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
+
+proc route_markers {report} {
+    error "route: no check of the routed layout for this router"
+}
+
+proc count_wiring_faults {} {
+    error "route: no wiring check for this router"
+}
+
+proc stream_gds {rules layouts empty file} {
+    error "gds: no GDS writer for this router"
+}
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
 # Views of hardened blocks, written by their own level's flow
 proc block_view {block suffix} {
     file join [file dirname $::work] $block views $block$suffix
@@ -49,6 +81,7 @@ proc read_timing_views {} {
 proc load_stage {stage} {
     read_timing_views
     read_db $::work/$stage.odb
+    stage_settings
 }
 
 # Both modes at the slow and the fast corner
@@ -76,6 +109,7 @@ proc load_stage_scenes {stage} {
         foreach corner {SS FF} { lappend files($corner) $::macro_lib($macro) }
     }
     read_db $::work/$stage.odb
+    stage_settings
     foreach mode {func shift} {
         set_mode $mode
         foreach corner {SS FF} { define_scene ${mode}_$corner -mode $mode -liberty $files($corner) }

@@ -9,5 +9,5 @@ read_db $work/final.odb
 # kit and stay empty.
 set layouts [list $cell_gds(L) $cell_gds(SL)]
 foreach block $blocks { lappend layouts [file join [file dirname $work] $block final.gds] }
-write_gds -tech $kit_dir/KLayout/asap7.lyt -cells $layouts -allow_empty {fakeram.*} $work/final.gds
+stream_gds $kit_dir/KLayout/asap7.lyt $layouts {fakeram.*} $work/final.gds
 puts "gds: wrote $work/final.gds"

@@ -20,10 +20,18 @@ if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $r
 }
 puts "global_route: overflow $overflow ($overflow_h horizontal, $overflow_v vertical)"
 
-# Repair on the routes' wires, the same margins as after the tree
+# Repair on the routes' wires
+#
+# The tree's estimate foresees most paths within a few ps, but a few long
+# paths take detours that it does not see (up to 63 ps at the top). Setup
+# is repaired up to the tree's figure less half the stage margin, so the
+# routed slack stays within the margin of the tree's.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+set tree_slack [dict get [read_figures cts] setup_slack_ps]
+set route_setup_margin [expr {max($setup_margin, $tree_slack - $stage_margin / 2.0)}]
+puts [format "global_route: setup repaired to %.1f ps" $route_setup_margin]
+repair_timing -setup -setup_margin $route_setup_margin
 # Pad only the ends below the margin. Without -hold_missed_only the repair
 # also pads ends that just meet it, and the scan shift paths, hundreds of
 # them a few ps above the margin, took over 700 buffers in one pass.
@@ -45,7 +53,6 @@ save_stage global_route 0 [dict create overflow $overflow]
 
 # Stop before detailed routing on overflow, or on setup slack that is
 # already below the tree's figure by more than the stage margin
-set tree_slack [dict get [read_figures cts] setup_slack_ps]
 set slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 if {$overflow > 0} {
     error "global_route: $overflow tracks of overflow; see $work/global_route.congestion.rpt"
