@@ -33,7 +33,7 @@ the chains, decides timing and CFO, and drives the output.
      - M1 to M5
    * - ``rxsync``
      - 1
-     - 17,000
+     - 17,000 (25,000 after routing, see Sizing)
      - 3
      - signals to M7, power on M8 and M9
 
@@ -374,6 +374,18 @@ taps, the nearest, is kept. With every register kept, the lane then has
 The top's aspect ratio is 2.32:1 rather than 2.4:1, because the lanes fix the
 width and the output SRAMs fix the band's height. Reaching 2.4:1 would only
 add empty width.
+
+The top needs more cells of its own than the estimate of 17,000. Synthesis
+gives 21,018 with every register kept (4,546 of them registers). The
+timing-driven global placement adds about 2,000 buffers and upsized drivers
+for slew, load and fanout, and the clock tree adds its buffers and about
+1,000 hold buffers on the scan shift paths. The routed top then holds about
+25,000 cells, and the block about 120,000 placed cells, against the
+estimate of 113,000. The planned figure for the top is therefore 25,000
+cells. No function was added or removed to reach either figure. The
+router's crosstalk buffering of nets over the lanes, which added 8,138
+buffers before, is turned off, since no limit asks for it (run record Cell count of
+the top).
 
 RTL freeze
 ----------
