@@ -389,13 +389,17 @@ Floorplan
 ---------
 
 The four lanes stand in a row along the south edge, lane 0 in the west, with
-12 um channels between them and 4 um to the south edge. The top's logic lies
-in a band along the north. The combiner, peak tracker, CORDIC and control sit
-at the band's centre, equidistant from the lanes, with the metric-history
-SRAM next to the combiner. The two 256x128 output SRAMs (84 um high) stand at
-the centre of the band above the channel between lanes 1 and 2. The APB front
-end and register file sit at the north edge. The top routes over the lanes on
-M6 and M7.
+12 um channels between them and 4 um to the south edge. No lane is rotated or
+mirrored, so that its ``rx_*`` pins face the south edge with their bits in the
+top's order. The top's logic lies in a band along the north. The combiner,
+peak tracker, CORDIC and control sit at the band's centre, equidistant from
+the lanes, with the metric-history SRAM next to the combiner. The two 256x128
+output SRAMs (84 um high) stand at the centre of the band, mirrored face to
+face around one pin channel of about 8 um that lies above the channel between
+lanes 1 and 2. The metric-history SRAM stands back to back with the western
+output SRAM, its pins facing the combiner. No SRAM of the top is rotated, and
+all three reach the north edge of the core. The APB front end and register
+file sit at the north edge. The top routes over the lanes on M6 and M7.
 
 In each lane, the five SRAMs stand in one row along the north edge, in pairs
 mirrored face to face around shared pin channels of about 8 um (all their
