@@ -6,6 +6,7 @@ SHELL := /bin/bash
 BUILD ?= build
 TECH ?= $(BUILD)/tech
 LANE ?= $(BUILD)/rxsync_lane
+TOP_DIR ?= $(BUILD)/rxsync
 CHECKS = $(BUILD)/checks
 
 # Tool commands, when this file runs without the Makefile
@@ -13,7 +14,7 @@ ifndef PNR_RUN
 include tools/tools.mk
 endif
 
-.PHONY: lane-check-floorplan check-floorplan-bad xprop xprop-bad
+.PHONY: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad
 
 # Floorplan and scan targets of the placed lane
 LANE_CHECK_ENV = FLOW_LEVEL=rxsync_lane FLOW_TECH=$(TECH) CHECK_NETLIST=$(LANE)/synth.v
@@ -40,6 +41,35 @@ check-floorplan-bad: $(LANE)/place.odb tests/faults/break_floorplan.awk flow/che
 	@grep -q 'MISS  pin side: .*rx_data\[5\] on north edge' $(FLOORPLAN_BAD)/check.log || \
 	  { echo "check-floorplan-bad: FAIL, no miss for the moved rx pin"; exit 1; }
 	@echo "check-floorplan-bad: PASS, the check failed on the turned SRAM and the moved pin"
+
+# Floorplan and scan targets of the placed top, read from its DEF with the
+# lane's own views
+TOP_CHECK_ENV = FLOW_LEVEL=rxsync FLOW_TECH=$(TECH) FLOW_WORK=$(TOP_DIR) CHECK_NETLIST=$(TOP_DIR)/synth.v
+
+top-check-floorplan: $(TOP_DIR)/place.odb flow/check_floorplan.tcl flow/rxsync.tcl flow/rxsync_lane.tcl
+	@mkdir -p $(CHECKS)/rxsync
+	$(TOP_CHECK_ENV) CHECK_LAYOUT=$(TOP_DIR)/place.def CHECK_STITCHED=1 \
+	  $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(CHECKS)/rxsync/floorplan.log
+
+# The same check on the top with a lane flipped and an output pin on the
+# east edge must fail, and on both faults
+TOP_FLOORPLAN_BAD = $(CHECKS)/top_floorplan_bad
+
+top-check-floorplan-bad: $(TOP_DIR)/place.odb tests/faults/break_top_floorplan.awk flow/check_floorplan.tcl \
+                         flow/rxsync.tcl flow/rxsync_lane.tcl
+	@mkdir -p $(TOP_FLOORPLAN_BAD)
+	awk -f tests/faults/break_top_floorplan.awk $(TOP_DIR)/place.def > $(TOP_FLOORPLAN_BAD)/place.def
+	@echo "top-check-floorplan-bad: checking $(TOP_FLOORPLAN_BAD)/place.def"
+	@if $(TOP_CHECK_ENV) CHECK_LAYOUT=$(TOP_FLOORPLAN_BAD)/place.def CHECK_STITCHED=1 \
+	    $(PNR_RUN) flow/check_floorplan.tcl > $(TOP_FLOORPLAN_BAD)/check.log 2>&1; then \
+	  echo "top-check-floorplan-bad: FAIL, the check passed the broken layout"; exit 1; \
+	fi
+	@grep -E 'MISS|FAIL' $(TOP_FLOORPLAN_BAD)/check.log
+	@grep -q 'MISS  lane orientation: u_lane2 is MX' $(TOP_FLOORPLAN_BAD)/check.log || \
+	  { echo "top-check-floorplan-bad: FAIL, no miss for the flipped lane"; exit 1; }
+	@grep -q 'MISS  pin side: .*out_data\[7\] on east edge' $(TOP_FLOORPLAN_BAD)/check.log || \
+	  { echo "top-check-floorplan-bad: FAIL, no miss for the pin on the east edge"; exit 1; }
+	@echo "top-check-floorplan-bad: PASS, the check failed on the flipped lane and the pin on the east edge"
 
 # Four-state simulation after reset
 #

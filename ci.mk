@@ -20,7 +20,7 @@ ci-early: $(LANE)/place.odb $(TOP)/place.odb
 	$(SIGNOFF) run signoff/rxsync.toml --early $(TOP)/place.def --out $(CI_OUT)/ci_rxsync_early
 
 # The project's own checks, each also on a bad input
-ci-checks: lane-check-floorplan check-floorplan-bad xprop xprop-bad
+ci-checks: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad
 
 ci: tools-check ci-function ci-flow ci-early ci-checks
 	@echo "ci: 4 passed, 0 failed"
@@ -28,7 +28,7 @@ ci: tools-check ci-function ci-flow ci-early ci-checks
 # Whole sign-off of both levels from a clean checkout, and the project's
 # own scripts on the routed layouts. Every step runs; the target fails at
 # the end if any of them failed.
-OWN_CHECKS = lane-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
+OWN_CHECKS = lane-check-floorplan top-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
              lane-check-rc top-check-rc check-flat top-check-ir xprop
 
 .PHONY: signoff
