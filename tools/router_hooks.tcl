@@ -18,6 +18,14 @@ proc repair_routed {hold_margin route_args} {
         -extract_args [list -ext_model_file $::extraction_rules] -route_args $route_args
 }
 
+# Repair setup by changing the cells of failing paths alone
+#
+# Without -few_cells the repair sizes every cell for slack and area as soon
+# as one end fails (RSZ-9969).
+proc repair_failing_setup {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
+
 # Count the router checker's markers on the layout
 proc route_markers {report} {
     tee -variable check_log [list detailed_route -check_only -output_drc $report]
