@@ -13,8 +13,9 @@ source $flow_dir/$level.tcl
 # Steps that differ between routers
 #
 # The file that FLOW_HOOKS names gives the router's own commands for them.
-# Without it the settings stay empty, routed repair takes the incremental
-# sequence, and the checks and the GDS writer stop the stage.
+# Without it the settings stay empty, the repairs take OpenROAD's commands
+# (routed repair as an incremental sequence), and the checks and the GDS
+# writer stop the stage.
 proc stage_settings {} {}
 
 proc repair_routed {hold_margin route_args} {
@@ -24,6 +25,10 @@ proc repair_routed {hold_margin route_args} {
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args
+}
+
+proc repair_failing_setup {margin} {
+    repair_timing -setup -setup_margin $margin
 }
 
 proc route_markers {report} {

@@ -24,14 +24,16 @@ puts "global_route: overflow $overflow ($overflow_h horizontal, $overflow_v vert
 #
 # The tree's estimate foresees most paths within a few ps, but a few long
 # paths take detours that it does not see (up to 63 ps at the top). Setup
-# is repaired up to the tree's figure less half the stage margin, so the
-# routed slack stays within the margin of the tree's.
+# is repaired up to the tree's figure less half the stage margin, on the
+# failing paths alone, so the routed slack stays within the margin of the
+# tree's either way. A repair that sized every cell here lifted the top's
+# slack 21 ps above the tree's figure.
 estimate_parasitics -global_routing
 repair_design
 set tree_slack [dict get [read_figures cts] setup_slack_ps]
 set route_setup_margin [expr {max($setup_margin, $tree_slack - $stage_margin / 2.0)}]
 puts [format "global_route: setup repaired to %.1f ps" $route_setup_margin]
-repair_timing -setup -setup_margin $route_setup_margin
+repair_failing_setup $route_setup_margin
 # Pad only the ends below the margin. Without -hold_missed_only the repair
 # also pads ends that just meet it, and the scan shift paths, hundreds of
 # them a few ps above the margin, took over 700 buffers in one pass.

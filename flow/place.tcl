@@ -45,6 +45,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers inputs buffered, $kept_buffers port buffers kept"
 
+# Buffer each output that a block drives
+#
+# A block's pin is no port driver that sign-off accepts, and repair leaves
+# such nets alone, so the lanes' chain outputs get a buffer of their own.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set blocks_driving 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { incr blocks_driving }
+    }
+    if {!$blocks_driving} continue
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch [get_cells [get_full_name $buffer]]
+    incr output_buffers
+}
+puts "place: $output_buffers outputs driven by blocks buffered"
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -260,6 +260,7 @@ foreach iterm [$enable_net getITerms] {
     lappend loads [list $iterm $x $y]
 }
 set level_number 0
+set tree_buffers {}
 while {[llength $loads] > $scan_enable_fanout} {
     incr level_number
     set next_loads {}
@@ -284,12 +285,20 @@ while {[llength $loads] > $scan_enable_fanout} {
         [$buffer findITerm A] connect $enable_net
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        lappend tree_buffers $buffer
         lappend next_loads [list [$buffer findITerm A] $x $y]
         incr index
     }
     puts "scan: scan_en level $level_number, [llength $next_loads] buffers"
     set loads $next_loads
 }
+
+# Keep the tree's buffers at their drive
+#
+# scan_en is constant in both modes by case analysis, so later repairs see
+# no slew on the tree, and they sized its buffers down to HB1xp67 (0.5 ns
+# edges at sign-off).
+foreach buffer $tree_buffers { $buffer setDoNotTouch 1 }
 
 global_connect
 save_stage stitch 1
