@@ -509,8 +509,14 @@ Pin order
 
 South edge, west to east: ``rx0_*``, under lane 0; ``rx1_*`` under lane 1;
 then ``clk_sample``, ``clk_core``, ``out_*`` and ``sb_*`` at the centre; then
-``rx2_*`` and ``rx3_*`` under lanes 2 and 3. Within each group, bits run from
-the valid to data bit 0 upward, west to east.
+``rx2_*`` and ``rx3_*`` under lanes 2 and 3. Within each group, pins run
+west to east in the order valid, ready (output and sideband groups),
+``out_first`` and ``out_last`` (output group), then the data bits from bit 0
+upward.
+
+The APB pins on the north edge run in the order ``pclk``, ``presetn``,
+``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``, ``pprot``,
+``prdata``, ``pready``, ``pslverr``, each bus from bit 0 upward.
 
 North edge, west to east, all on M7: lane 0's chains (``scan_in[3]`` to
 ``scan_in[6]``, then ``scan_out[3]`` to ``scan_out[6]``), each pin above the
