@@ -15,6 +15,7 @@ proc spill {path text} {
 
 # Lay out the job in the real folder, inputs one level below
 set folder $work/equiv
+if {[info exists ::env(EQUIV_FOLDER)]} { set folder [file normalize $::env(EQUIV_FOLDER)] }
 file delete -force $folder
 file mkdir $folder/in
 puts "equivalence: $level, [file tail $netlist] against the RTL in $folder"
@@ -22,6 +23,7 @@ puts "equivalence: $level, [file tail $netlist] against the RTL in $folder"
 set libraries {}
 foreach flavour {L SL} { lappend libraries {*}$cell_lib($flavour,SS) }
 foreach macro [lsort [array names macro_lib]] { lappend libraries $macro_lib($macro) }
+foreach block $blocks { lappend libraries [file join [file dirname $work] $block views ${block}_ss.lib] }
 
 # Write the reference without the scan outputs, which the RTL ties off
 set arguments [list --top $top --remove-port scan_out -o $folder/in/reference.v --threads $::env(THREADS)]
@@ -46,7 +48,9 @@ spill $folder/in/netlist.v $text
 file copy $work/hints $folder/in/hints
 
 # Hold scan_en off, with every clock of the level
-set clocks [lsort -unique [lmap chain $scan_chains { lindex $chain 0 }]]
+set clocks [lmap chain $scan_chains { lindex $chain 0 }]
+if {[info exists scan_guests]} { lappend clocks {*}[lmap guest $scan_guests { lindex $guest 0 }] }
+set clocks [lsort -unique $clocks]
 set job "input_paths:\n"
 append job "  - \['in/reference.v', 'in/reference.v.boxes'\]\n"
 append job "  - \['in/netlist.v', 'in/reference.v.boxes'\]\n"
@@ -73,6 +77,12 @@ set code [expr {$status ? [lindex [dict get $options -errorcode] end] : 0}]
 puts [exec tail -1 eqcheck.log]
 if {$code != 0} {
     puts stderr "equivalence: eqcheck ended with $code, see $folder/eqcheck.log"
+    # Exit 1 is a proven difference, anything else no answer
+    if {$code eq "1"} {
+        puts "equivalence: FAIL, $level differs from the RTL"
+    } else {
+        puts "equivalence: FAIL, $level gave no answer"
+    }
     exit 1
 }
 puts "equivalence: $level passed"
