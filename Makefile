@@ -150,6 +150,16 @@ $(LANE)/views/rxsync_lane.lef $(LANE_LIBS) &: $(LANE)/abstract.key
 	$(foreach corner,$(LANE_CORNERS),$(LANE_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
 	  $(call layout,abstract_$(corner),abstract.tcl) &&) true
 
+# Lane hand-off views from the routed lane: constraints by mode, SPEF of
+# each extraction model and the netlist with supplies, taps and fill
+LANE_HANDOFF_VIEWS := $(foreach mode,func shift,$(LANE)/views/rxsync_lane.$(mode).sdc) \
+                      $(LANE)/views/rxsync_lane_pg.v $(LANE)/views/rxsync_lane_rc0.spef
+$(LANE)/views.key: $(LANE)/final.odb flow/views.tcl constraints/rxsync_lane.func.sdc \
+                   constraints/rxsync_lane.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(LANE_HANDOFF_VIEWS) &: $(LANE)/views.key
+	$(LANE_ENV) $(call layout,views,views.tcl)
+
 lane-tech: $(TECH)/kit.tcl
 lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/floorplan.odb
@@ -162,7 +172,7 @@ lane-picture: $(LANE)/place.png
 lane-cts: $(LANE)/cts.odb
 lane-global-route: $(LANE)/global_route.odb
 lane-route: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/final.png
-lane-views: $(LANE)/views/rxsync_lane.lef $(LANE_LIBS)
+lane-views: $(LANE)/views/rxsync_lane.lef $(LANE_LIBS) $(LANE_HANDOFF_VIEWS)
 lane-abstract: lane-views
 lane-equiv: $(LANE)/equiv.ok
 lane: lane-place lane-picture lane-equiv lane-route lane-views
@@ -256,6 +266,15 @@ $(TOP)/views/rxsync.lef $(TOP_LIBS) &: $(TOP)/abstract.key
 	$(foreach corner,$(LANE_CORNERS),$(TOP_ENV) FLOW_STAGE=final FLOW_CORNER=$(corner) \
 	  $(call layout,abstract_$(corner),abstract.tcl) &&) true
 
+# Top hand-off views, as for the lane
+TOP_HANDOFF_VIEWS := $(foreach mode,func shift,$(TOP)/views/rxsync.$(mode).sdc) \
+                     $(TOP)/views/rxsync_pg.v $(TOP)/views/rxsync_rc0.spef
+$(TOP)/views.key: $(TOP)/final.odb $(LANE_LIBS) flow/views.tcl constraints/rxsync.func.sdc \
+                  constraints/rxsync.shift.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(TOP_HANDOFF_VIEWS) &: $(TOP)/views.key
+	$(TOP_ENV) $(call layout,views,views.tcl)
+
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-power: $(TOP)/power.odb
@@ -267,22 +286,169 @@ top-picture: $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
-top-views: $(TOP)/views/rxsync.lef $(TOP_LIBS)
+top-views: $(TOP)/views/rxsync.lef $(TOP_LIBS) $(TOP_HANDOFF_VIEWS)
 top: top-place top-picture top-route
 
 # Hand-off views of both levels
+#
+# Each level's views are copied from its final run and checked against
+# that run's routed layout before the level counts as handed off: the GDS
+# against the routed DEF, the LEF, Liberty, netlists, SDC and SPEF at each
+# corner against the routed database, and the netlist against the RTL.
+# The LEF and Liberty are also written again from the routed database, in
+# a folder of their own, and must come out the same.
 HANDOFF := $(BUILD)/handoff
-handoff: lane-route lane-views top-route top-views
-	mkdir -p $(HANDOFF)
-	for level in rxsync_lane rxsync; do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(BUILD)/$$level/final.sdc $(HANDOFF)/$$level.sdc; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level.lef; \
-	  for corner in ss tt ff; do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/; done; \
-	done
-	@echo "handoff: views of both levels in $(HANDOFF)"
+HANDOFF_CHECKS := flow/check_views.tcl flow/abstract.tcl tests/handoff/check_gds.py
+
+# Copy and check one level's views: level, work folder, settings
+define handoff_views
+@mkdir -p $(HANDOFF)
+rm -f $(HANDOFF)/$(1).{gds,v,lef,sdc,spef,func.sdc,shift.sdc} $(HANDOFF)/$(1)_{ss,tt,ff}.lib \
+      $(HANDOFF)/$(1)_pg.v $(HANDOFF)/$(1)_rc*.spef
+cp $(2)/final.gds $(HANDOFF)/$(1).gds
+cp $(2)/final.v $(HANDOFF)/$(1).v
+cp $(2)/views/$(1).lef $(2)/views/$(1)_{ss,tt,ff}.lib $(2)/views/$(1)_pg.v $(2)/views/$(1)_rc*.spef \
+   $(2)/views/$(1).func.sdc $(2)/views/$(1).shift.sdc $(HANDOFF)/
+@echo "handoff: checking the views of $(1)"
+rm -rf $(2)/views_again
+@mkdir -p $(2)/views_again
+$(foreach corner,SS TT FF,$(3) FLOW_STAGE=final FLOW_CORNER=$(corner) FLOW_VIEWS=$(2)/views_again \
+  $(PNR_RUN) -log $(2)/views_again/abstract_$(corner).log flow/abstract.tcl > /dev/null &&) true
+python3 tests/handoff/check_gds.py --level $(1) --gds $(HANDOFF)/$(1).gds --def $(2)/final.def \
+  2>&1 | tee $(HANDOFF)/$(1).check.log
+$(foreach corner,SS TT FF,$(3) CHECK_VIEWS=$(HANDOFF) CHECK_REWRITTEN=$(2)/views_again CHECK_CORNER=$(corner) \
+  $(PNR_RUN) -log $(2)/views_again/check_$(corner).log flow/check_views.tcl | grep '^check_views' \
+  | tee -a $(HANDOFF)/$(1).check.log &&) true
+endef
+
+$(HANDOFF)/rxsync_lane.key: $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.def $(LANE)/final.odb \
+                            $(LANE)/views/rxsync_lane.lef $(LANE_LIBS) $(LANE_HANDOFF_VIEWS) $(HANDOFF_CHECKS) FORCE
+	$(key)
+$(HANDOFF)/rxsync_lane.checked: $(HANDOFF)/rxsync_lane.key
+	$(call handoff_views,rxsync_lane,$(LANE),$(LANE_ENV))
+	touch $@
+
+$(HANDOFF)/rxsync.key: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.def $(TOP)/final.odb \
+                       $(TOP)/views/rxsync.lef $(TOP_LIBS) $(LANE_LIBS) $(TOP_HANDOFF_VIEWS) $(HANDOFF_CHECKS) FORCE
+	$(key)
+$(HANDOFF)/rxsync.checked: $(HANDOFF)/rxsync.key
+	$(call handoff_views,rxsync,$(TOP),$(TOP_ENV))
+	touch $@
+
+# Equivalence of each handed-off netlist and the RTL
+$(HANDOFF)/rxsync_lane.equiv.key: $(LANE)/final.v $(LANE)/synth.v $(LANE_RTL) tools/equiv.tcl tools/tools.mk FORCE
+	$(key)
+$(HANDOFF)/rxsync_lane.equiv.ok: $(HANDOFF)/rxsync_lane.equiv.key $(HANDOFF)/rxsync_lane.checked
+	$(LANE_ENV) THREADS=$(THREADS) FLOW_RTL="$(LANE_RTL)" EQUIV_NETLIST=$(HANDOFF)/rxsync_lane.v \
+	  EQUIV_FOLDER=$(LANE)/equiv_final $(EQUIV_SCRIPT)
+	touch $@
+
+$(HANDOFF)/rxsync.equiv.key: $(TOP)/final.v $(TOP)/synth.v $(LANE_LIBS) $(TOP_RTL) tools/equiv.tcl tools/tools.mk FORCE
+	$(key)
+$(HANDOFF)/rxsync.equiv.ok: $(HANDOFF)/rxsync.equiv.key $(HANDOFF)/rxsync.checked
+	$(TOP_ENV) THREADS=$(THREADS) FLOW_RTL="$(TOP_RTL)" EQUIV_NETLIST=$(HANDOFF)/rxsync.v \
+	  EQUIV_FOLDER=$(TOP)/equiv_final $(EQUIV_SCRIPT)
+	touch $@
+
+handoff: $(HANDOFF)/rxsync_lane.checked $(HANDOFF)/rxsync.checked $(HANDOFF)/rxsync_lane.equiv.ok $(HANDOFF)/rxsync.equiv.ok
+	@echo "handoff: views of both levels in $(HANDOFF), each checked against its final run"
+
+# Each view check on a wrong file must fail, on that file
+#
+# Every case is a copy of the lane's checked views, linked, with one file
+# replaced: a pin of the LEF moved by one M5 track, the SS Liberty written
+# from the database after the clock tree, the functional SDC in place of
+# the shift one, the SPEF without one routed net, each netlist in place of
+# the other, the lane's GDS in place of the top's, and a netlist with one
+# inverter turned into a buffer for the equivalence.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+# Link the lane's views into a case folder, less the named files: case, files
+define bad_views
+rm -rf $(HANDOFF_BAD)/$(1)
+@mkdir -p $(HANDOFF_BAD)/$(1)
+for file in $(HANDOFF)/rxsync_lane{.gds,.v,.lef,.func.sdc,.shift.sdc,_ss.lib,_tt.lib,_ff.lib,_pg.v,_rc0.spef}; do \
+  ln -s $$(realpath $$file) $(HANDOFF_BAD)/$(1)/; done
+cd $(HANDOFF_BAD)/$(1) && rm -f $(2)
+endef
+
+# Run the SS view check on a case, which must fail with the named miss: case, miss
+define bad_check
+@echo "handoff-bad: checking $(HANDOFF_BAD)/$(1)"
+@if $(LANE_ENV) CHECK_VIEWS=$(HANDOFF_BAD)/$(1) CHECK_REWRITTEN=$(LANE)/views_again CHECK_CORNER=SS \
+    $(PNR_RUN) flow/check_views.tcl \
+    > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
+  echo "handoff-bad: FAIL, the check passed the $(1) case"; exit 1; \
+fi
+@grep -E '^check_views: (MISS|FAIL)' $(HANDOFF_BAD)/$(1)/check.log
+@grep -q '^check_views: MISS  $(2)' $(HANDOFF_BAD)/$(1)/check.log || \
+  { echo "handoff-bad: FAIL, no miss '$(2)' in the $(1) case"; exit 1; }
+@echo "handoff-bad: PASS, the $(1) case failed"
+endef
+
+.PHONY: handoff-bad handoff-bad-lef handoff-bad-liberty handoff-bad-sdc handoff-bad-spef \
+        handoff-bad-netlist handoff-bad-gds handoff-bad-equiv
+
+handoff-bad-lef: $(HANDOFF)/rxsync_lane.checked tests/handoff/move_pin.awk
+	$(call bad_views,lef,rxsync_lane.lef)
+	awk -v pin='rx_data[5]' -v step=0.096 -f tests/handoff/move_pin.awk $(HANDOFF)/rxsync_lane.lef \
+	  > $(HANDOFF_BAD)/lef/rxsync_lane.lef
+	$(call bad_check,lef,LEF pins: .*rx_data\[5\] differs)
+
+handoff-bad-liberty: $(HANDOFF)/rxsync_lane.checked $(LANE)/cts.odb
+	$(call bad_views,liberty,rxsync_lane_ss.lib rxsync_lane.lef)
+	$(LANE_ENV) FLOW_STAGE=cts FLOW_CORNER=SS FLOW_VIEWS=$(HANDOFF_BAD)/liberty \
+	  $(PNR_RUN) -log $(HANDOFF_BAD)/liberty/abstract.log flow/abstract.tcl > /dev/null
+	$(call bad_check,liberty,Liberty source)
+
+handoff-bad-sdc: $(HANDOFF)/rxsync_lane.checked
+	$(call bad_views,sdc,rxsync_lane.shift.sdc)
+	cp $(HANDOFF)/rxsync_lane.func.sdc $(HANDOFF_BAD)/sdc/rxsync_lane.shift.sdc
+	$(call bad_check,sdc,SDC and SPEF: shift setup)
+
+handoff-bad-spef: $(HANDOFF)/rxsync_lane.checked
+	$(call bad_views,spef,rxsync_lane_rc0.spef)
+	awk '/^\*D_NET / { skip = !done; done = 1 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(HANDOFF)/rxsync_lane_rc0.spef > $(HANDOFF_BAD)/spef/rxsync_lane_rc0.spef
+	$(call bad_check,spef,SPEF annotation: .* 1 of them on routed nets)
+
+handoff-bad-netlist: $(HANDOFF)/rxsync_lane.checked
+	$(call bad_views,netlist,rxsync_lane.v rxsync_lane_pg.v)
+	cp $(HANDOFF)/rxsync_lane_pg.v $(HANDOFF_BAD)/netlist/rxsync_lane.v
+	cp $(HANDOFF)/rxsync_lane.v $(HANDOFF_BAD)/netlist/rxsync_lane_pg.v
+	$(call bad_check,netlist,netlist: rxsync_lane.v without taps and fill)
+	@grep -q '^check_views: MISS  netlist: rxsync_lane_pg.v' $(HANDOFF_BAD)/netlist/check.log || \
+	  { echo "handoff-bad: FAIL, no miss for the netlist with taps and fill"; exit 1; }
+
+handoff-bad-gds: $(HANDOFF)/rxsync.checked tests/handoff/check_gds.py
+	@mkdir -p $(HANDOFF_BAD)/gds
+	@echo "handoff-bad: checking the lane's GDS as the top's"
+	@if python3 tests/handoff/check_gds.py --level rxsync --gds $(HANDOFF)/rxsync_lane.gds --def $(TOP)/final.def \
+	    > $(HANDOFF_BAD)/gds/check.log 2>&1; then \
+	  echo "handoff-bad: FAIL, the check passed the lane's GDS"; exit 1; \
+	fi
+	@grep -E '^check_gds: (MISS|FAIL)' $(HANDOFF_BAD)/gds/check.log
+	@grep -q '^check_gds: MISS  top cell' $(HANDOFF_BAD)/gds/check.log || \
+	  { echo "handoff-bad: FAIL, no miss for the top cell"; exit 1; }
+	@echo "handoff-bad: PASS, the gds case failed"
+
+handoff-bad-equiv: $(HANDOFF)/rxsync_lane.checked
+	rm -rf $(HANDOFF_BAD)/equiv
+	@mkdir -p $(HANDOFF_BAD)/equiv
+	awk '!done && /^ INVx1_ASAP7_75t_L / { sub(/INVx1_ASAP7_75t_L/, "BUFx2_ASAP7_75t_L"); done = 1 } { print }' \
+	  $(HANDOFF)/rxsync_lane.v > $(HANDOFF_BAD)/equiv/rxsync_lane.v
+	@echo "handoff-bad: proving $(HANDOFF_BAD)/equiv/rxsync_lane.v against the RTL"
+	@if $(LANE_ENV) THREADS=$(THREADS) FLOW_RTL="$(LANE_RTL)" EQUIV_NETLIST=$(HANDOFF_BAD)/equiv/rxsync_lane.v \
+	    EQUIV_FOLDER=$(HANDOFF_BAD)/equiv/job $(EQUIV_SCRIPT) > $(HANDOFF_BAD)/equiv/equiv.log 2>&1; then \
+	  echo "handoff-bad: FAIL, the changed netlist was proved equal"; exit 1; \
+	fi
+	@grep -q '^equivalence: FAIL, rxsync_lane differs from the RTL' $(HANDOFF_BAD)/equiv/equiv.log || \
+	  { echo "handoff-bad: FAIL, the proof did not find the difference"; exit 1; }
+	@echo "handoff-bad: PASS, the equiv case failed"
+
+handoff-bad: handoff-bad-lef handoff-bad-liberty handoff-bad-sdc handoff-bad-spef handoff-bad-netlist \
+             handoff-bad-gds handoff-bad-equiv
+	@echo "handoff-bad: every view check failed on its wrong file"
 
 # The flow's part of continuous integration: the lane through placement,
 # proved equal to its RTL

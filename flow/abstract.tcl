@@ -25,8 +25,10 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
 }
 
-# Write the views where the top and sign-off look for them
+# Write the views where the top and sign-off look for them, unless a
+# folder is named
 set views $work/views
+if {[info exists ::env(FLOW_VIEWS)]} { set views $::env(FLOW_VIEWS) }
 file mkdir $views
 set liberty $views/${level}_[string tolower $corner].lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $liberty
