@@ -1,0 +1,689 @@
+rxsync layout flow
+==================
+
+The flow takes one level of a block from RTL to a routed GDS and its
+hand-off views. It is written as one Tcl script a stage, each stage reads
+the database that the stage before it saved, and make runs the stages in
+order. The scripts use OpenROAD's commands and variables only. The four
+tools that run them, and the version of each, are named in the tool notes
+(Tools, Steps), and every command line that names a tool lives in
+``tools/tools.mk``.
+
+rxsync is the first block through the flow. You bring up the next block by
+copying the flow, writing the few files that describe your own design, and
+fitting your own layer RC once your block routes. This guide gives what to
+copy, what to set, and what each stage and check does.
+
+Bringing up a block
+-------------------
+
+Copy the files that every block shares, and write the ones that describe
+your design. A level is one hardened layout: a partition such as
+``rxsync_lane``, or a top that holds partitions as blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Copy or write
+     - What it holds
+   * - ``flow/tech.tcl``
+     - copy
+     - technology set-up, generated from the installed kit at build time
+   * - ``flow/cells/*.txt``
+     - copy, check the reasons below
+     - cell lists
+   * - ``flow/common.tcl``
+     - copy
+     - session set-up, constraint reading, wires, stage save and figures
+   * - ``flow/scan_swap.tcl``, ``global_place.tcl``, ``scan_stitch.tcl``,
+       ``place.tcl``, ``timing_mode.tcl``, ``cts.tcl``,
+       ``global_route.tcl``, ``route.tcl``, ``gds.tcl``, ``abstract.tcl``,
+       ``views.tcl``, ``picture.tcl``
+     - copy
+     - the stages from scan swap to the hand-off views
+   * - ``flow/check_views.tcl``, ``tests/handoff/``
+     - copy
+     - the hand-off checks
+   * - ``tools/``
+     - copy
+     - tool commands, synthesis script and equivalence job
+   * - ``Makefile``
+     - copy, rename the levels
+     - stages, content keys and hand-off
+   * - ``flow/LEVEL.tcl``
+     - write
+     - the level's settings (next section)
+   * - ``flow/LEVEL.floorplan.tcl``, ``flow/LEVEL.power.tcl``
+     - write
+     - outline, macro and pin placement, power grid
+   * - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+     - write
+     - constraints of the functional and the shift mode
+   * - ``flow/LEVEL.layer_rc.tcl``
+     - generate
+     - layer RC fitted to your own routed level (Layer RC)
+
+The floorplan and power scripts are the design, so they are written for
+each block. Use the rxsync scripts as a pattern: they find every object by
+query, place macros and pins from settings, and stop when the netlist does
+not hold what the floorplan expects.
+
+Settings of a level
+-------------------
+
+``flow/LEVEL.tcl`` sets the variables below, and every stage sources it.
+The values are those of the lane and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - Lane
+     - Top
+   * - ``top``, ``blocks``
+     - module of the level, hardened levels inside it
+     - ``rxsync_lane``, none
+     - ``rxsync``, ``rxsync_lane``
+   * - ``synth_effort``
+     - synthesis effort
+     - medium
+     - medium
+   * - ``signal_wire_layers``, ``clock_wire_layers``
+     - layers whose RC the estimates take before routing
+     - M3 M4, M4 M5
+     - M4 M5, M6 M7
+   * - ``signal_layers``, ``clock_layers``
+     - routing layers
+     - M2-M5, M4-M5
+     - M2-M7, M4-M7
+   * - ``utilization``, ``aspect_ratio``
+     - starting utilization, or outline ratio at the top
+     - 0.53
+     - 2.4
+   * - ``place_density``
+     - global placement density
+     - 0.55
+     - 0.60
+   * - ``port_buffer``
+     - buffer put behind an input that meets logic
+     - ``BUFx2_ASAP7_75t_L``
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``scan_chains``, ``scan_guests``, ``lockup_latch``
+     - chains by clock, clocks that lead another clock's chain
+     - 3 on ``clk_core``, 1 on ``clk_sample``
+     - 2 on ``clk_core``, 1 on ``pclk`` led by the ``clk_sample`` flops
+   * - ``scan_enable_fanout``, ``scan_enable_buffer``,
+       ``scan_enable_trunk_buffer``
+     - scan-enable tree
+     - 16, BUFx4, BUFx12f
+     - 24, BUFx6f, BUFx12f
+   * - ``clock_max_skew``, ``clock_max_slew``
+     - clock tree bounds, ps
+     - 30, 45
+     - 30, 45
+   * - ``setup_margin``, ``hold_margin``
+     - repair margins after the tree, ps
+     - 10, 10
+     - 10, 10
+   * - ``stage_margin``
+     - largest fall of setup slack from the tree to global route, ps
+     - 25
+     - 25
+
+The floorplan and power variables (SRAM row, channels, halos, grids, strap
+widths and pitches, pin layers) belong to your own floorplan and power
+scripts. Keep each number that two levels share in one place. The top's
+power script reads the lane's ``top_strap_offset`` and ``top_strap_pitch``
+from the lane's settings and stops when its own M8 pitch differs, because
+the lane is fed only where those straps cross it.
+
+Stages and checkpoints
+----------------------
+
+Run ``make lane top handoff`` for rxsync. Each level runs the stages below
+in order. Every stage saves its database (``STAGE.odb``), a DEF, a timing
+report of every scene (``STAGE.timing.rpt``) and a figures file
+(``STAGE.figures``: cells, areas, utilization, SLVT share and the worst
+setup, total negative and hold slack of each mode and corner) in the
+level's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Make target (lane)
+     - Script
+     - Saves
+   * - technology set-up
+     - ``lane-tech``
+     - ``flow/tech.tcl``
+     - ``build/tech/``: kit.tcl, kit.mk, tracks.tcl, rc.tcl
+   * - synthesis
+     - ``lane-synth``
+     - ``tools/synth.tcl``
+     - ``synth.v``, hints and reference for equivalence
+   * - floorplan
+     - ``lane-floorplan``
+     - ``flow/LEVEL.floorplan.tcl``
+     - ``floorplan.odb``
+   * - power grid
+     - ``lane-power``
+     - ``flow/LEVEL.power.tcl``
+     - ``power.odb``
+   * - scan swap
+     - ``lane-scan``
+     - ``flow/scan_swap.tcl``
+     - ``scan.odb``
+   * - global placement
+     - ``lane-global-place``
+     - ``flow/global_place.tcl``
+     - ``global_place.odb``
+   * - scan stitch and scan-enable tree
+     - ``lane-stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``stitch.odb``, chain list in ``stitch.log``
+   * - placement with repair, shift timing
+     - ``lane-place``
+     - ``flow/place.tcl``, ``flow/timing_mode.tcl``
+     - ``place.odb``, ``place.v``
+   * - clock tree and repair
+     - ``lane-cts``
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+   * - global route and repair
+     - ``lane-global-route``
+     - ``flow/global_route.tcl``
+     - ``global_route.odb``
+   * - detailed route, repair, fill
+     - ``lane-route``
+     - ``flow/route.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
+       ``final.sdc``
+   * - GDS
+     - ``lane-route``
+     - ``flow/gds.tcl``
+     - ``final.gds``
+   * - block views (LEF, Liberty at SS, TT and FF)
+     - ``lane-views``
+     - ``flow/abstract.tcl``
+     - ``views/``
+   * - hand-off views (SDC by mode, SPEF, netlist with supplies)
+     - ``lane-views``
+     - ``flow/views.tcl``
+     - ``views/``
+   * - hand-off and its checks
+     - ``handoff``
+     - see Hand-off views
+     - ``build/handoff/``
+
+The top's targets are the same with ``top-`` in front. The top's synthesis
+and floorplan read the lane's LEF and SS Liberty, and its clock tree and
+later stages read the lane's Liberty at each corner, so the lane must reach
+its views first. The lane's equivalence to the RTL (``make lane-equiv``)
+runs on ``place.v``, which is also what CI proves.
+
+Content keys
+~~~~~~~~~~~~
+
+Each stage has a key file (``STAGE.key``) beside its database. The key
+holds the kit path, the version line of each tool and the SHA-256 sum of
+every input of the stage: the database before it, its script, the level's
+settings, the constraints, the cell lists, the layer RC and the generated
+technology files. Make rebuilds the key on every call, but writes it only
+when its content changes, so a stage runs again only when the content of
+an input changed, whatever the file dates say. A new tool version runs
+every stage again. Make prints ``key: FILE changed`` for each stage that
+it is about to run.
+
+To run one stage again with unchanged inputs, delete its key and make the
+target of a later stage, for example::
+
+    rm build/rxsync_lane/cts.key
+    make lane-route
+
+The clock tree then runs again, and the stages after it run when the
+database that it writes differs from the last one. To start a level from
+scratch, use ``make clean-lane`` or ``make clean-top``. Keep ``build/`` as
+a link to a folder outside the checkout if you want results to survive a
+fresh clone.
+
+What the stages stop on
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage that finds one of these conditions ends with an error, and make
+stops before the next stage. Warnings of the tools do not stop the flow,
+except where listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Stops when
+   * - technology set-up
+     - a kit file is missing (technology LEF, cell LEF or GDS, a Liberty
+       group of a corner, an SRAM view, the extraction rules, the via
+       resistances), or the extraction rules have no table or the LEF no
+       width for a metal
+   * - every stage that reads an SDC
+     - the timer reports a name that matches nothing (``not found``,
+       ``does nothing``, ``matches nothing``), since an exception or budget
+       that covers nothing is a silent hole
+   * - floorplan (lane)
+     - an SRAM of the row is missing from the netlist, or the netlist holds
+       more SRAMs than the row, a port is missing, the placed pins do not
+       cover every port, or two pins fall on one track
+   * - floorplan (top)
+     - the netlist holds other than four lanes, two output SRAMs, one
+       metric-history SRAM and seven macros in all, a port is missing, or
+       an edge has too few tracks for its pins
+   * - power grid
+     - a supply pin of any instance is left unconnected, or (top) the M8
+       pitch differs from the pitch that the lane expects
+   * - scan swap
+     - ``scan_en`` drives nothing, or a scan flop of the scan map is not in
+       the library
+   * - scan stitch
+     - a scan flop is on no chain clock, a chain would end on a
+       synchronizer's first stage, a scan port is missing, or the chains
+       do not hold every scan flop
+   * - placement
+     - ``check_setup`` reports any gap (unconstrained endpoints, missing
+       clocks, loops), a block or SRAM is not fixed, turned, outside the
+       core or overlapping another, a supply pin is open, the supply
+       grid is broken (``check_power_grid``), or SLVT exceeds its share
+       in ``flow/cells/vt.txt``
+   * - clock tree
+     - an SRAM finds no register leaf of its clock without inversion to
+       hang on, or SLVT exceeds its share
+   * - global route
+     - the router's congestion report is missing from the log, any
+       overflow remains, SLVT exceeds its share, or setup slack has fallen
+       below the post-CTS figure by more than ``stage_margin``
+   * - detailed route
+     - the router's own check gives no count, or reports any marker or
+       wiring fault (the database is saved first, so you can look at it)
+   * - GDS
+     - a cell other than the SRAMs, whose kit views have no layout, has no
+       layout
+   * - hand-off views
+     - the extraction rules hold no model
+
+Beside the stages, ``make ci`` and ``make signoff`` run the project's own
+checks (floorplan and scan targets, scan shift, Vt share and stage margin,
+layer RC, flat timing, static IR drop, four-state simulation). Each of
+them also has a target that feeds it a bad input and must fail, named
+``*-bad`` in ``checks.mk``.
+
+Technology set-up
+-----------------
+
+``make lane-tech`` runs ``tclsh flow/tech.tcl KIT build/tech`` on the
+installed ASAP7 platform. The set-up only keeps, drops or tightens what the
+kit gives. Nothing in it loosens a rule, so the kit's technology LEF, cell
+views and decks apply as installed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Kept, dropped or tightened
+     - Why
+   * - technology LEF ``asap7_tech_1x_201209``
+     - kept as installed
+     - every spacing, width and via rule of the kit stays in force
+   * - metals M1 to M9
+     - kept, the Pad layer dropped
+     - the top routes signals to M7 and power on M8 and M9 (rxsync
+       specification, Levels), and no level reaches the Pad layer
+   * - tracks
+     - the kit's own ``make_tracks`` lines, for M1 to M9 only
+     - pins and routes stay on the kit's grid
+   * - cell flavours
+     - LVT and SLVT kept, RVT and the SRAM-Vt cells dropped
+     - the Vt policy takes LVT as the base and SLVT where timing needs it
+       (rxsync specification, Vt policy)
+   * - Liberty
+     - the five groups (INVBUF, SIMPLE, AO, OA, SEQ) at SS, TT and FF, one
+       release each, the oldest, as the kit's own flow reads it
+     - one set of timing for synthesis, layout and sign-off
+   * - SRAM views
+     - ``fakeram7_256x32``, ``fakeram_256x64``, ``fakeram_256x128``, LEF and
+       the one typical Liberty each
+     - the kit has no slow or fast SRAM view, so the constraints derate the
+       typical one by 10%
+   * - layer resistance
+     - taken from the extraction rules, for a wire of minimum width
+     - the estimates then start from the same data as extraction, rather
+       than from the kit's correlation of other designs
+   * - layer capacitance
+     - taken from the extraction rules for one neighbour at minimum
+       spacing and one a free track away
+     - that is the mean surrounding of a routed wire, and the fit to your
+       own routes replaces it for the layers that carry wire (Layer RC)
+   * - M2 pitch in the capacitance
+     - 0.036 um, the inner pitch of the LEF58 pitch rule, not the 0.045 um
+       rail pitch
+     - signals route at the inner pitch, so the tighter pitch gives the
+       right neighbour distance
+   * - via resistance
+     - V1 to V8 as the kit's ``setRC.tcl`` states them
+     - extraction uses the same values, and no level reaches V9
+
+The set-up writes ``kit.tcl`` (paths of every view, site, row height),
+``kit.mk`` (the same for make), ``tracks.tcl`` and ``rc.tcl``. Every stage
+sources ``kit.tcl`` and never names a kit file itself, so a new release of
+the kit reaches the flow only through this script and the keys.
+
+Cell lists
+----------
+
+``flow/cells/`` holds one list a purpose, one name or pattern a line. The
+stages read them through ``cell_list``, synthesis reads the same files, and
+every list is an input of each stage's key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Cells
+     - Reason
+   * - ``dont_use.txt``
+     - ``*xp33``, ``*xp25``, ``*xp2`` drives
+     - the smallest drives have pins that the router reaches poorly
+   * - ``dont_use.txt``
+     - ``DFFHQx4``
+     - it has Q only and no scan twin, so a register mapped to it could not
+       join a chain. Synthesis maps to ``DFFHQN`` instead
+   * - ``dont_use.txt``
+     - ``DFFLQ*``, ``SDFL*``
+     - falling-edge flops, which would need a lockup latch at every change
+       of edge along a chain
+   * - ``dont_use.txt``
+     - ``DHL*``, ``DLL*``
+     - latches. The one lockup latch of the top is put in by the stitch
+       script itself, by name
+   * - ``dont_use.txt``
+     - ``ICGx2`` to ``ICGx8``
+     - clock gates other than the one behind the ``clock_gate`` wrapper, so
+       that the scan swap finds every gate's test enable on one master
+   * - ``hold.txt``
+     - ``HB1xp67`` to ``HB4xp67``, ``BUFx2``
+     - the kit's four delay cells, the only drive in which they come, and
+       the smallest buffer, for hold repair
+   * - ``clock.txt``
+     - ``BUFx4`` to ``BUFx16f``, ``CKINVDCx8`` to ``CKINVDCx16``, LVT
+     - clock tree cells in the base Vt, so that the tree adds nothing to the
+       SLVT share. BUFx4 and up hold the 45 ps clock slew bound
+   * - ``icg.txt``
+     - ``ICGx1_ASAP7_75t_L``
+     - the integrated clock gate behind the ``clock_gate`` wrapper. Its SE
+       pin is joined to ``scan_en`` by the scan swap
+   * - ``scan_map.txt``
+     - ``DFFHQNx1`` to ``x3`` and ``SDFHx1`` to ``x3``, LVT and SLVT
+     - plain flop and scan flop of the same drive. Both have QN only and no
+       asynchronous reset, so the swap keeps the data polarity and adds SE
+       and SI. Every chain inverts at each flop
+   * - ``tap.txt``
+     - ``TAPCELL_ASAP7_75t_L``
+     - well tap, also placed as the row end cap, 25 um apart
+   * - ``fill.txt``
+     - ``DECAPx10`` to ``DECAPx1``, ``FILLER``, ``FILLERxp5``, LVT and SLVT
+     - decap first and filler last, largest first. The placer fills a gap
+       with cells of its neighbours' Vt, so both flavours are listed
+   * - ``vt.txt``
+     - ``L`` base, share 1.00; ``SL`` fast, share 0.28
+     - the Vt mix of the specification. Placement, the clock tree and
+       global route stop above the SLVT share
+
+A register that has no scan twin stays out of the chains. In rxsync those
+are the reset synchronizers, which the specification keeps out of scan.
+
+Layer RC
+--------
+
+Before routing, the flow estimates wire resistance and capacitance from
+``set_layer_rc`` values: first the kit-derived ``rc.tcl``, then, where it
+exists, ``flow/LEVEL.layer_rc.tcl`` fitted to the level's own routes. The
+target is that, on the routed level, the estimate of each layer's R and C
+lies within 8% of extraction, and the delay of the 200 worst setup paths
+within 5%. ``flow/check_rc.tcl`` measures both.
+
+Fit your own block's values once it routes cleanly:
+
+1. Route the level to ``final.odb`` with the kit-derived values.
+2. Run ``make -f checks.mk fit-layer-rc``. For each level it extracts the
+   routed design with the kit's rules, and fits each layer's R and C per
+   micron, and each cut's R, by least squares over every routed signal
+   net's extracted totals against its wire length by layer and its vias.
+   It writes the result to ``flow/LEVEL.layer_rc.tcl``, marked as
+   generated. Add your levels to the target's list first.
+3. Commit the file with the commit and run that it came from.
+4. Route again and run ``make -f checks.mk lane-check-rc`` (or the top's),
+   which judges the estimate of the new route against its own extraction.
+
+The fit needs at least 100 routed signal nets, and it only judges and
+writes layers that carry at least 1% of the signal wire. A thinner layer
+gives no fit worth keeping and moves no path. Extraction keeps no layer of
+each net's pieces, so the per-layer values are a fit and not a
+measurement. Fit on the route that you will hand off, and confirm on a
+second route of the same level: a layer whose fit moves by more than the
+8% between two routes has too little wire, or wire whose neighbours
+change from route to route, and the record of the routed sign-off (Routed
+layouts and their sign-off) shows this for the top's M6.
+
+These layers keep the kit-derived values:
+
+* M1, which carries the cells' own pins and the supply rails but no
+  signal routes,
+* every layer above a level's signal layers (M6 to M9 in the lane, M8 and
+  M9 at the top), which carry supply straps or nothing, and
+* any routed layer under 1% of the wire.
+
+The measured layer RC and path figures of rxsync stand in the correlation
+record among the run records. Take figures from there, with the run and
+commit that each names.
+
+Stage margins
+-------------
+
+Each repair works to a margin, so that the next stage's movement does not
+take the slack below zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+     - Stop
+   * - placement
+     - no timing repair, only slew, capacitance and fanout
+     -
+     -
+   * - clock tree
+     - ``setup_margin``, 10 ps
+     - ``hold_margin``, 10 ps, missed ends only
+     -
+   * - global route
+     - 10 ps
+     - 10 ps, missed ends only
+     - setup more than ``stage_margin`` (25 ps) below the post-CTS figure
+   * - detailed route
+     - 0 ps
+     - 10 ps, missed ends only
+     -
+
+The routed target is that each level's worst setup slack at SS lies within
+25 ps of its post-CTS figure. ``make lane-check-targets`` and ``make
+top-check-targets`` hold the routed level to it, and global route stops
+early when it has already fallen further.
+
+Derive your own margins from your block's runs as follows:
+
+* Setup: read the worst setup slack at SS in ``cts.figures``,
+  ``global_route.figures`` and ``final.figures`` of each run, and in the
+  sign-off report. The setup margin at the tree and at global route must
+  cover the largest fall seen from that stage to sign-off. The routed
+  stage repairs to 0, since its figure is already on extracted wires.
+* Hold: compare the routed hold at FF, in both modes, with the sign-off
+  reading and with flat timing across the hierarchy. The hold margin must
+  cover the largest shortfall. In rxsync it covers two effects: sign-off
+  picks the reference register of the port budgets at each corner alone,
+  and flat timing reads hold inside a lane a few ps worse than the lane
+  alone.
+* Repair only ends that miss the hold margin. Padding every end near it
+  took hundreds of buffers on the shift paths of rxsync.
+
+The run of ``make handoff`` at 2efc33f gave these stage figures (ps, SS
+setup and FF hold, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, post-CTS
+     - Setup, global route
+     - Setup, routed
+     - Hold FF, post-CTS
+     - Hold FF, routed
+   * - lane
+     - +12.4
+     - +23.7
+     - +19.6
+     - +9.5
+     - +10.1
+   * - top
+     - +63.1
+     - +89.8
+     - +66.8
+     - +9.4
+     - +10.1
+
+Setup rose by 11 and 27 ps from the tree to global route, and fell by 4
+and 23 ps from global route to routing, so global route never came near
+its 25 ps stop in this run. The routed-to-post-CTS distance was 7.2 ps for the
+lane and 3.7 ps for the top. The movement from route to route of the same
+level, and the sign-off readings, are in the correlation record and the
+record of the routed sign-off.
+
+Hand-off views
+--------------
+
+``make handoff`` writes both levels' views from their final runs into
+``build/handoff/`` and checks each one against that run. A level counts as
+handed off only when its ``LEVEL.checked`` and ``LEVEL.equiv.ok`` stamps
+are written. A failed check stops make and leaves the views of that level
+in the folder unchecked, so do not take them from a run that failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+   * - GDS
+     - ``LEVEL.gds``
+     - GDS stage, cells and the lanes kept as instances
+   * - LEF
+     - ``LEVEL.lef``
+     - block view stage, from ``final.odb``
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - block view stage, one session a corner, from ``final.odb``
+   * - netlist without taps and fill
+     - ``LEVEL.v``
+     - detailed route stage
+   * - netlist with taps, fill and supply connections
+     - ``LEVEL_pg.v``
+     - hand-off view stage
+   * - SPEF
+     - ``LEVEL_rc0.spef``
+     - hand-off view stage, one file for each model of the kit's extraction
+       rules
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - hand-off view stage, each mode's constraints as they stand on the
+       built tree
+
+ASAP7's extraction rules hold a single model, so each level has one SPEF,
+``LEVEL_rc0.spef``, at nominal RC. It serves all three Liberty corners.
+The written SDCs resolve each port budget against the register that the
+slow corner picks as the clock's mean arrival.
+
+These checks run on every hand-off, for each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Holds the view to
+     - Corners
+   * - GDS
+     - one top cell named after the level, the routed DEF's die outline,
+       and the DEF's instance count for every master. Every master but the
+       SRAMs has a layout
+     -
+   * - LEF
+     - the DEF's die size, and every pin's name, direction, use, layer and
+       shapes equal to the routed DEF's pins. The LEF written again from
+       ``final.odb`` is the same, byte for byte
+     - SS session
+   * - Liberty
+     - library and cell name of the corner, the kit's voltage and
+       temperature at that corner, every pin and direction of the routed
+       DEF. The view written again from ``final.odb`` in a session of its
+       own is the same, byte for byte
+     - SS, TT, FF
+   * - netlists
+     - cell counts by master equal to the routed database, without taps
+       and fill in ``LEVEL.v`` and with all of them in ``LEVEL_pg.v``, and
+       a VDD connection on every instance of ``LEVEL_pg.v``
+     - SS session
+   * - SDC and SPEF
+     - one SPEF for each model of the rules, named after the level. Read
+       on ``final.odb``, every driver on a routed net is annotated, and the
+       worst setup and hold slack of each mode equals the flow's own
+       routed figure to 0.1 ps
+     - timing at SS and FF, annotation at all three
+   * - equivalence
+     - ``LEVEL.v`` proved equal to the RTL with ``scan_en`` held at 0, the
+       lanes compared at their pins at the top
+     -
+
+``make handoff-bad`` runs each check on a copy of the lane's views with
+one file wrong, and fails unless each check fails on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Wrong file
+     - Miss that it must give
+   * - ``handoff-bad-lef``
+     - pin ``rx_data[5]`` moved by one M5 track
+     - LEF pins, LEF source
+   * - ``handoff-bad-liberty``
+     - SS Liberty written from the post-CTS database
+     - Liberty source
+   * - ``handoff-bad-sdc``
+     - functional SDC in place of the shift SDC
+     - SDC and SPEF, shift setup
+   * - ``handoff-bad-spef``
+     - SPEF without its first net
+     - SPEF annotation
+   * - ``handoff-bad-netlist``
+     - each netlist in place of the other
+     - netlist, both files
+   * - ``handoff-bad-gds``
+     - the lane's GDS as the top's
+     - top cell
+   * - ``handoff-bad-equiv``
+     - one inverter of the lane netlist turned into a buffer
+     - the proof finds the difference
+
+All seven cases failed as they must at 2efc33f. The checks do not judge
+what the sign-off command judges (timing at every corner, DRC, LVS, IR
+drop), and they hold the views to the routed database, not to the
+specification.
