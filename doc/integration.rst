@@ -1,0 +1,382 @@
+rxsync integration notes
+========================
+
+rxsync is delivered to the chip as one hard macro, ``rxsync``, of
+478.872 x 206.280 um. It holds the four receive-chain partitions
+``u_lane0`` to ``u_lane3`` (``rxsync_lane``, 108.648 x 112.320 um each) in a
+row along its south edge, lane 0 in the west, and its own logic in a band
+along the north edge. Signals route on M2 to M7, and M8 and M9 carry the
+supply.
+The M9 straps are the macro's supply pins, which the chip's grid feeds from
+above. The function, the ports and the registers are given in the
+specification and the interface (rxsync specification, all sections;
+rxsync interface, all sections). This document gives what you need to
+place, feed, clock, reset, test and time the macro in the chip.
+
+The top level is routed to GDS but not signed off. Its open items and the
+figures behind them stand in the README (rxsync, Targets), and the views
+described here come from its final routed run.
+
+Outline and pins
+----------------
+
+Every signal pin lies on the south or the north edge. East and west have
+no pins, since neighbours abut there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Contents
+   * - south
+     - 252
+     - M5 for ``rx*``, M7 for the rest
+     - the four sample streams, both clocks of the data path, the output
+       stream and the sideband
+   * - north
+     - 132
+     - M7
+     - resets, APB clock and APB, scan enable, test mode and all 19 scan
+       chains
+   * - east, west
+     - none
+     -
+     -
+   * - over the die
+     - 22 VDD and 22 VSS straps
+     - M9
+     - supply pins, 1.6 um wide, 21.6 um apart, VDD centred at
+       x = 6.48 + 21.6 k um and VSS at x = 17.28 + 21.6 k um (k = 0 to 21),
+       each from y = 1.071 to 205.209 um
+
+Each ``rx*`` group stands right under its own lane, so the samples reach the
+lane on a straight M5 wire. Place the front end's drivers south of those
+spans, and the demodulator south of the centre span.
+
+South edge
+~~~~~~~~~~
+
+West to east. Within every group the bits run from the valid to data bit 0
+and upward, west to east, which is the front end's and the demodulator's
+port order. Positions are pin centres on the routed top of the run at
+2efc33f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+     - x (um)
+     - Layer
+   * - chain 0 samples
+     - ``rx0_valid``, ``rx0_data[0]`` to ``[23]``
+     - 47.004 to 70.140
+     - M5
+   * - chain 1 samples
+     - ``rx1_valid``, ``rx1_data[0]`` to ``[23]``
+     - 167.532 to 190.668
+     - M5
+   * - clocks
+     - ``clk_sample``, ``clk_core``
+     - 192.976, 193.616
+     - M7
+   * - output stream
+     - ``out_valid``, ``out_ready``, ``out_first``, ``out_last``,
+       ``out_data[0]`` to ``[95]``
+     - 194.192 to 255.056
+     - M7
+   * - sideband
+     - ``sb_valid``, ``sb_ready``, ``sb_data[0]`` to ``[47]``
+     - 255.632 to 285.776
+     - M7
+   * - chain 2 samples
+     - ``rx2_valid``, ``rx2_data[0]`` to ``[23]``
+     - 288.060 to 311.196
+     - M5
+   * - chain 3 samples
+     - ``rx3_valid``, ``rx3_data[0]`` to ``[23]``
+     - 408.588 to 431.724
+     - M5
+
+North edge
+~~~~~~~~~~
+
+West to east, all on M7. A lane's scan pins stand above that lane, so each
+chain output reaches its pin over the lane itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+     - x (um)
+   * - lane 0 chains
+     - ``scan_in[3]`` to ``[6]``, ``scan_out[3]`` to ``[6]``
+     - 107.984 to 110.800
+   * - lane 1 chains
+     - ``scan_in[7]`` to ``[10]``, ``scan_out[7]`` to ``[10]``
+     - 228.560 to 231.312
+   * - resets and APB
+     - ``rst_core_n``, ``rst_sample_n``, ``pclk``, ``presetn``, ``psel``,
+       ``penable``, ``pwrite``, ``paddr[0]`` to ``[11]``, ``pwdata[0]`` to
+       ``[31]``, ``pstrb[0]`` to ``[3]``, ``pprot[0]`` to ``[2]``,
+       ``prdata[0]`` to ``[31]``, ``pready``, ``pslverr``
+     - 233.872 to 337.360
+   * - test controls and the top's chains
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[2]``,
+       ``scan_out[0]`` to ``[2]``
+     - 338.512 to 346.512
+   * - lane 2 chains
+     - ``scan_in[11]`` to ``[14]``, ``scan_out[11]`` to ``[14]``
+     - 349.072 to 351.824
+   * - lane 3 chains
+     - ``scan_in[15]`` to ``[18]``, ``scan_out[15]`` to ``[18]``
+     - 469.584 to 472.400
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. The chip's
+grid must feed every M9 strap of the macro at points no more than 50 um
+apart along the strap. The block's IR-drop analysis takes exactly those
+points as its sources (four on each strap, at y = 26.071, 76.071, 126.071
+and 176.071 um), so a sparser feed is outside what the block was analysed
+for.
+
+Static IR drop is shared between the levels, because their drops add. Of
+the 2.5% allowed on each rail, each lane keeps 0.5%, measured from the
+points where the top's M8 straps cross its M5 straps, and the top keeps
+2.0%, measured from the M9 feed points to the lanes' M5 pins and the band's
+rails. The 2.5% starts at the M9 feed points, so the chip's own grid above
+them needs a budget of its own. The top's share was not yet met on VSS in the last
+recorded run (Routed layouts and their sign-off).
+
+The drop rests on the sign-off power of each lane and on the
+specification's SRAM estimates: 4 mW for each 256x32 and 256x64 SRAM and
+7 mW for each 256x128 (rxsync specification, Power).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Drives
+   * - core
+     - ``clk_core``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - all processing, every SRAM, the registers, the output and sideband
+   * - sample
+     - ``clk_sample``
+     - 3.125 ns (320 MHz)
+     - 10 ns
+     - the write side of each lane's sample FIFO, the ``rx*`` inputs
+   * - APB
+     - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - the APB4 front end
+
+The three clocks are asynchronous to each other in the functional mode.
+Every crossing inside the block is synchronized, so you need no phase
+relation and no skew bound between them. The block's constraints carry 30
+ps of setup and 8 ps of hold uncertainty on every clock.
+
+Each clock enters the macro with a tree that balances the lanes' registers
+with the top's. The Liberty views give each clock pin's insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
+must allow for at the demodulator and front-end registers. At zero input
+slew, the run at 2efc33f gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS, min to max (ps)
+     - FF, min to max (ps)
+   * - ``clk_core``
+     - 356 to 419
+     - 220 to 256
+   * - ``clk_sample``
+     - 323 to 366
+     - 197 to 222
+   * - ``pclk``
+     - 55 to 66
+     - 38 to 43
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. Read the budgets in the table below
+against that point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block, functional mode
+   * - ``rx*``
+     - ``clk_sample``
+     - 1.4 ns input delay
+   * - ``out_*``, ``sb_*``
+     - ``clk_core``
+     - 400 ps input and output delay
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``,
+       ``pprot``, ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 5 ns input and output delay
+   * - ``rst_core_n``, ``rst_sample_n``, ``presetn``
+     - ``pclk``
+     - 400 ps, and at most 0.9 ns from pin to synchronizer
+   * - scan ports
+     - the clock of the chain
+     - 400 ps
+   * - every port, shift mode
+     - every clock at 10 ns
+     - 5 ns input and output delay
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF in the
+block's constraints.
+
+Resets
+------
+
+Each domain has its own reset pin, active low and asynchronous to every
+clock: ``rst_core_n``, ``rst_sample_n`` and ``presetn``. Each is
+synchronized once inside the block. Hold each reset asserted for at least
+16 cycles of its own clock, counted once that clock runs. The length
+covers the synchronizer, the distribution stages to the lanes, the
+handshake across the domain boundary and the open clock gates. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Minimum length
+     - What the chip sees
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - ``out_valid`` and ``sb_valid`` low, ``rx*`` samples dropped, APB
+       accesses end with ``pslverr``, every core register back at its
+       reset value
+   * - ``rst_sample_n``
+     - 16 ``clk_sample`` cycles
+     - the sample FIFOs flushed, a running stream ended with a sideband end
+       word of reason flush, registers kept
+   * - ``presetn``
+     - 16 ``pclk`` cycles
+     - an APB access in flight abandoned, a write that had already crossed
+       completed whole or dropped, registers kept
+
+The full outcome of each reset is given in the interface (rxsync
+interface, Resets).
+
+Scan and test mode
+------------------
+
+The block has full scan in 19 chains, one clock each, with every clock gate
+opened by ``scan_en``. Shift runs at 100 MHz on every clock. Hold
+``test_mode`` at 0 in the functional mode. With ``test_mode`` at 1 each
+reset synchronizer's output is replaced by its reset pin, so the resets are
+controlled from the pins during test. The reset synchronizers are the only
+flops without scan.
+
+The scan flops have an inverting output, so each chain inverts at every
+flop. Chain lengths below are those of the run at 2efc33f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops
+   * - 0, 1
+     - top
+     - ``clk_core``
+     - 2,220 and 2,221
+   * - 2
+     - top
+     - ``clk_sample``, then ``pclk``
+     - 11 ``clk_sample`` flops, a lockup latch, then 88 ``pclk`` flops
+   * - 3 + 4k, 4 + 4k, 5 + 4k (k = 0 to 3)
+     - lane k
+     - ``clk_core``
+     - 1,493, 1,493 and 1,494
+   * - 6 + 4k
+     - lane k
+     - ``clk_sample``
+     - 431
+
+Chain 2 crosses from ``clk_sample`` to ``pclk`` behind a lockup latch, so
+drive both clocks from the same shift clock, in phase.
+
+Views and constraints
+---------------------
+
+``make handoff`` writes every view of both levels into ``build/handoff/``
+and checks each against the routed run that made it. The checks are listed
+in the flow guide (rxsync layout flow, Hand-off views). The chip uses the
+top's views. The lane's views are needed only for timing across the
+hierarchy and for the block's own rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use in the chip
+     - Top (``rxsync``)
+     - Lane (``rxsync_lane``)
+   * - placement and routing
+     - ``rxsync.lef``
+     -
+   * - timing as a macro
+     - ``rxsync_ss.lib``, ``rxsync_tt.lib``, ``rxsync_ff.lib``
+     -
+   * - layout merge
+     - ``rxsync.gds``, which holds the lanes' layout as cells
+     -
+   * - simulation and timing across the hierarchy
+     - ``rxsync.v``, ``rxsync_rc0.spef``
+     - ``rxsync_lane.v``, ``rxsync_lane_rc0.spef``, read once for each of
+       ``u_lane0`` to ``u_lane3``
+   * - LVS and power-aware simulation
+     - ``rxsync_pg.v``, with supplies, taps and fill
+     - ``rxsync_lane_pg.v``
+   * - the block's own constraints
+     - ``rxsync.func.sdc``, ``rxsync.shift.sdc``
+     - ``rxsync_lane.func.sdc``, ``rxsync_lane.shift.sdc``
+
+Time the macro in the functional mode and in the shift mode. The SDC files
+are the block's constraints as written from the routed layout, with each
+port budget resolved against the register that marks the clock's mean
+arrival at SS. The source constraints, which compute that register at each
+corner, stay in the repository by level and mode.
+
+Timing across the hierarchy with the netlists and SPEFs of both levels
+read hold inside a lane a few ps worse than the lane's own timing, which
+the lane's hold margin covers (rxsync layout flow, Stage margins).
+
+Estimates behind the views
+--------------------------
+
+These views rest on estimates, and every figure derived from them is an
+estimate too:
+
+* The SRAMs have a typical Liberty view only. The constraints derate it
+  by 10% at SS and FF, so every path through an SRAM, and every arc of the
+  Liberty views that passes one, is an estimate.
+* SRAM power is the specification's estimate (4 mW for each 256x32 or
+  256x64, 7 mW for each 256x128), and the IR drop and power figures take
+  it as given.
+* The kit's extraction rules hold one model, so the SPEF is at nominal RC
+  and serves the SS, TT and FF views alike. No minimum or maximum RC
+  corner is available.
+* The top's Liberty views time the lanes through the lanes' own Liberty
+  views, not through their netlists.
