@@ -330,9 +330,13 @@ rm -rf $(2)/views_again
 @mkdir -p $(2)/views_again
 $(foreach corner,SS TT FF,$(3) FLOW_STAGE=final FLOW_CORNER=$(corner) FLOW_VIEWS=$(2)/views_again \
   $(PNR_RUN) -log $(2)/views_again/abstract_$(corner).log flow/abstract.tcl > /dev/null &&) true
+$(foreach corner,SS FF,$(3) CHECK_VIEWS=$(HANDOFF) CHECK_CORNER=$(corner) \
+  CHECK_REFERENCE=$(2)/views_again/reference_$(corner).figures \
+  $(PNR_RUN) -log $(2)/views_again/reference_$(corner).log flow/check_views.tcl > /dev/null &&) true
 python3 tests/handoff/check_gds.py --level $(1) --gds $(HANDOFF)/$(1).gds --def $(2)/final.def \
   2>&1 | tee $(HANDOFF)/$(1).check.log
 $(foreach corner,SS TT FF,$(3) CHECK_VIEWS=$(HANDOFF) CHECK_REWRITTEN=$(2)/views_again CHECK_CORNER=$(corner) \
+  CHECK_REFERENCE_FIGURES=$(2)/views_again/reference_$(corner).figures \
   $(PNR_RUN) -log $(2)/views_again/check_$(corner).log flow/check_views.tcl | grep '^check_views' \
   | tee -a $(HANDOFF)/$(1).check.log &&) true
 endef
@@ -392,6 +396,7 @@ endef
 define bad_check
 @echo "handoff-bad: checking $(HANDOFF_BAD)/$(1)"
 @if $(LANE_ENV) CHECK_VIEWS=$(HANDOFF_BAD)/$(1) CHECK_REWRITTEN=$(LANE)/views_again CHECK_CORNER=SS \
+    CHECK_REFERENCE_FIGURES=$(LANE)/views_again/reference_SS.figures \
     $(PNR_RUN) flow/check_views.tcl \
     > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
   echo "handoff-bad: FAIL, the check passed the $(1) case"; exit 1; \
