@@ -644,8 +644,13 @@ These checks run on every hand-off, for each level:
    * - SDC and SPEF
      - one SPEF for each model of the rules, named after the level. Read
        on ``final.odb``, every driver on a routed net is annotated, and the
-       worst setup and hold slack of each mode equals the flow's own
-       routed figure to 0.1 ps
+       worst setup and hold slack of each mode equals, to 0.1 ps, that of
+       the source constraints with the database's own extraction, timed in
+       a session of one corner. At FF only paths between registers count,
+       because the handed-off SDC holds the port budgets as they stand at
+       SS. The flow's stage figures are no reference here: they come from
+       a session with both corners, and their hold slack read 6 ps better
+       at SS and 2.5 ps better at FF on the lane at 663a5ed
      - timing at SS and FF, annotation at all three
    * - equivalence
      - ``LEVEL.v`` proved equal to the RTL with ``scan_en`` held at 0, the
@@ -683,7 +688,7 @@ one file wrong, and fails unless each check fails on it:
      - one inverter of the lane netlist turned into a buffer
      - the proof finds the difference
 
-All seven cases failed as they must at 2efc33f. The checks do not judge
+All seven cases failed as they must at 2efc33f, and again at 663a5ed. The checks do not judge
 what the sign-off command judges (timing at every corner, DRC, LVS, IR
 drop), and they hold the views to the routed database, not to the
 specification.
