@@ -237,6 +237,34 @@ Start and derotation (top and lane)
   Each lane computes y_I = r_I cos + r_Q sin and y_Q = r_Q cos - r_I sin,
   rounds to 12 bits and saturates.
 
+CORDIC arithmetic (top)
+  Both uses of the CORDIC run 16 iterations on x and y of 30 bits and an
+  angle z of 20 bits (2^20 is one turn). Iteration i turns the vector
+  clockwise by x += y >>> i, y -= x >>> i (both from the values before the
+  iteration) and z += a_i, or counter-clockwise with the three signs
+  reversed. The a_i are atan(2^-i) in units of 2^-20 turn, rounded: 131072,
+  77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20,
+  10 and 5.
+
+  For a rotation by a 16-bit angle, z starts as bits 14 to 0 of the angle,
+  sign-extended from bit 14 and shifted left by 4, and x starts at
+  325,849,289 (2046.95 / K in units of 2^-18), negated when angle bits 15
+  and 14 differ, with y at 0. Each iteration turns clockwise while z is
+  negative. cos and sin are bits 29 to 18 of x and y.
+
+  For the fine angle, the combined fine sum (26 bits a component) is first
+  normalized. With L the highest bit below bit 25 at which either component
+  differs from its own sign bit (0 if there is none), both components are
+  shifted left by 24 - L within 26 bits, then right by 3 (arithmetic), and
+  the low 23 bits are kept. Each is then extended to 30 bits with four zero
+  bits below it (x0 and y0, with signs s_x and s_y). The first iteration
+  folds the left half plane by inverting the bits of a negative component:
+  x1 = (x0 xor s_x) + (y0 xor s_y) + [s_x != s_y],
+  y1 = (y0 xor s_x) + (x0 xor not s_y) + [s_x == s_y], and
+  z1 = 8 + a_0 if s_x = s_y, else 8 - a_0. Iterations 1 to 15 follow and
+  turn clockwise while y is not negative. Bit 19 of z is inverted when x0 is
+  negative, and the angle is bits 19 to 4 of z, so the 8 rounds it.
+
 Streaming and re-arm (top)
   After the start, the lanes stream derotated samples until software writes
   a stop, STREAM_LEN samples have been sent, or the ring would be overrun.
@@ -247,8 +275,11 @@ Streaming and re-arm (top)
 Verification tolerances
 -----------------------
 
-The testbench judges the design against the interface at the ports, with
-these tolerances.
+The testbench judges the design against the interface at the ports. Where
+the arithmetic above fixes a result bit for bit, the bench computes it from
+the input lines and compares it exactly. Every other result is held to a
+tolerance that follows from the arithmetic or, for the true values of the
+channel, from the noise.
 
 .. list-table::
    :header-rows: 1
@@ -257,15 +288,43 @@ these tolerances.
      - Tolerance
    * - start index, 25 dB, earliest path strongest
      - exact (T1 - BACKOFF)
+   * - theta, bits 15 to 0
+     - exact: the angle of the combined fine sum formed from the input
+       lines, by the CORDIC arithmetic
+   * - theta against the angle of the fine sum, in floating point
+     - within 1
    * - theta, 25 dB
      - within 48 of the true value (2^16 is one turn over 1,024 samples)
    * - output sample m of chain k
+     - exact: r_k(start + m) rotated by the cos and sin of bits 25 to 10 of
+       m theta modulo 2^26 (cos 2047 and sin 0 for m = 0), then
+       ``(y + 1024) >>> 11`` and saturated to 12 bits
+   * - output sample m of chain k, against the ideal rotation
      - within 2 LSB of r_k(start + m) exp(-j 2 pi m theta / 2^26), with the
        theta of the start word, rounded to 12 bits
    * - read-out rate while a backlog drains
      - 3.0 core cycles a sample
    * - start latency
      - at most 30 core cycles
+
+The floating-point tolerances still hold the arithmetic to its purpose. For
+theta, the final cut of z rounds to within 0.5 LSB, the residual after 16
+iterations is at most atan(2^-15), 0.32 LSB, and the rounding of the a_i
+adds up to 3.8 units of 2^-20 turn, 0.24 LSB. The truncation of x and y in
+the iterations stays below 0.01 LSB, because the normalized vector has at
+least 2^25 units. The angle is therefore within 1.07 LSB of the exact one,
+and its difference from the rounded exact angle, a whole number, is at most
+1.
+
+For an output sample, the bound follows from the components' size A. The
+rounding gives 0.5 LSB, the truncation of cos and sin to 12 bits gives up to
+2A / 2048, and the amplitude of 2046.95 against the divisor of 2048 loses
+A sqrt(2) x 5.1 x 10^-4. The 16-bit angle is up to 9.6 x 10^-5 rad short of
+the NCO phase, and the CORDIC adds up to 7.8 x 10^-5 rad, A sqrt(2) x
+1.7 x 10^-4 together. At the largest component in the test cases (1,708),
+that is 3.8 LSB in the worst case, so the 2 LSB tolerance is a check of
+typical samples only. The exact comparison is the one that judges every
+word.
 
 Ring depth budget
 -----------------
