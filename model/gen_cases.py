@@ -62,12 +62,15 @@ CASES = {
     # Packet p places a synthetic peak on its strong chain and a second one,
     # slightly lower, on its weak chain, shift samples later. Both are made of
     # the reference taps themselves, so that one tap's share lost at the
-    # strong line, or gained at the weak one, moves the choice.
+    # strong line, or gained at the weak one, moves the choice. Packets 2 and
+    # 3 swap the chains of packets 0 and 1, so that every chain is once strong
+    # and once weak.
     "xcorr": {
-        "seed": 18, "snr": 25, "cfo": 120e3, "packets": 2, "lead": 700, "symbols": 1,
+        "seed": 18, "snr": 25, "cfo": 120e3, "packets": 4, "lead": 700, "symbols": 1,
         "gains": [1.0, 0.8, 0.6, 0.9], "delays": [0, 0, 0, 0],
         "settings": {"ref_offset": 416, "stream_len": 200},
-        "peaks": [{"strong": 0, "weak": 1, "shift": 8}, {"strong": 3, "weak": 2, "shift": -8}],
+        "peaks": [{"strong": 0, "weak": 1, "shift": 8}, {"strong": 3, "weak": 2, "shift": -8},
+                  {"strong": 1, "weak": 0, "shift": -8}, {"strong": 2, "weak": 3, "shift": 8}],
     },
 }
 
