@@ -13,7 +13,7 @@ ifndef PNR_RUN
 include tools/tools.mk
 endif
 
-.PHONY: lane-check-floorplan check-floorplan-bad xprop xprop-bad
+.PHONY: lane-check-floorplan check-floorplan-bad xprop xprop-bad bench-probe bench-probe-bad
 
 # Floorplan and scan targets of the placed lane
 LANE_CHECK_ENV = FLOW_LEVEL=rxsync_lane FLOW_TECH=$(TECH) CHECK_NETLIST=$(LANE)/synth.v
@@ -76,6 +76,49 @@ xprop-bad:
 	@grep -q '^XPROP FAIL: out_valid unknown' $(XPROP_BAD)/xprop.log || \
 	  { echo "xprop-bad: FAIL, the run did not fail on out_valid"; exit 1; }
 	@echo "xprop-bad: PASS, the check failed on the unreset out_valid"
+
+# Every bench run with the start latency probe bound to the design
+#
+# The probe reports the cycle in which the control takes the complete
+# fine-CFO sum, so the bench checks the start word's offset from it on every
+# stream and measures the start latency end to end.
+BENCH_PROBE = $(CHECKS)/bench_probe
+
+$(BENCH_PROBE)/files.f: design.json
+	@mkdir -p $(BENCH_PROBE)
+	@{ ls tb/models/*.v; \
+	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	   echo tb/start_latency_probe.sv; echo tb/rxsync_tb.sv; } > $@
+
+bench-probe: $(BENCH_PROBE)/files.f
+	$(if $(SIM_RUN),,$(error SIM_RUN is not set, tools/tools.mk must give the simulator command))
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_PROBE)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/^+test=\([a-z_]*\).*/\1/'); \
+	  $(call SIM_RUN,rxsync_tb,$(BENCH_PROBE)/files.f,$$plusargs +start_probe +period_ns=0.909) \
+	    > $(BENCH_PROBE)/$$name.log 2>&1; \
+	  verdict=$$(grep '^BENCH' $(BENCH_PROBE)/$$name.log | tail -n 1); \
+	  offsets=$$(grep -o 'start word offset checked on [0-9]* streams' $(BENCH_PROBE)/$$name.log); \
+	  latency=$$(grep '^FIGURE start_latency_cycles' $(BENCH_PROBE)/$$name.log); \
+	  echo "bench-probe: $$name: $${verdict:-no verdict}, $${offsets:-no offset checked}, $${latency:-no latency}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < $(BENCH_PROBE)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "bench-probe: FAIL, $$failed runs failed"; exit 1; fi; \
+	echo "bench-probe: PASS"
+
+# The probe's check must fail when it expects the start word one cycle early
+bench-probe-bad: $(BENCH_PROBE)/files.f
+	$(if $(SIM_RUN),,$(error SIM_RUN is not set, tools/tools.mk must give the simulator command))
+	@echo "bench-probe-bad: run late, expecting the start word 11 cycles after the fine-CFO sum"
+	@$(call SIM_RUN,rxsync_tb,$(BENCH_PROBE)/files.f,+test=late +start_probe +start_word_offset=11 +period_ns=0.909) \
+	  > $(BENCH_PROBE)/late_bad.log 2>&1 || true
+	@grep -E 'cycles after the fine-CFO sum was taken|^BENCH' $(BENCH_PROBE)/late_bad.log || true
+	@grep -q '^BENCH FAIL' $(BENCH_PROBE)/late_bad.log || \
+	  { echo "bench-probe-bad: FAIL, the run passed with the wrong offset"; exit 1; }
+	@grep -q 'start word 12 cycles after the fine-CFO sum was taken, expected 11' $(BENCH_PROBE)/late_bad.log || \
+	  { echo "bench-probe-bad: FAIL, the run did not fail on the offset"; exit 1; }
+	@echo "bench-probe-bad: PASS, the check failed on the shifted offset"
 
 # Layer RC correlation of a routed level
 #

@@ -20,7 +20,7 @@ ci-early: $(LANE)/place.odb $(TOP)/place.odb
 	$(SIGNOFF) run signoff/rxsync.toml --early $(TOP)/place.def --out $(CI_OUT)/ci_rxsync_early
 
 # The project's own checks, each also on a bad input
-ci-checks: lane-check-floorplan check-floorplan-bad xprop xprop-bad
+ci-checks: lane-check-floorplan check-floorplan-bad xprop xprop-bad bench-probe bench-probe-bad
 
 ci: tools-check ci-function ci-flow ci-early ci-checks
 	@echo "ci: 4 passed, 0 failed"
