@@ -1,7 +1,7 @@
 # rxsync sign-off configuration
 include = "signoff/rxsync.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/rxsync/synth.v"
