@@ -20,7 +20,8 @@ ci-early: $(LANE)/place.odb $(TOP)/place.odb
 	$(SIGNOFF) run signoff/rxsync.toml --early $(TOP)/place.def --out $(CI_OUT)/ci_rxsync_early
 
 # The project's own checks, each also on a bad input
-ci-checks: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad
+ci-checks: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad \
+           bench-probe bench-probe-bad
 
 ci: tools-check ci-function ci-flow ci-early ci-checks
 	@echo "ci: 4 passed, 0 failed"
@@ -29,7 +30,7 @@ ci: tools-check ci-function ci-flow ci-early ci-checks
 # own scripts on the routed layouts. Every step runs; the target fails at
 # the end if any of them failed.
 OWN_CHECKS = lane-check-floorplan top-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
-             lane-check-rc top-check-rc check-flat top-check-ir xprop eco-repair
+             lane-check-rc top-check-rc check-flat top-check-ir xprop bench-probe eco-repair
 
 .PHONY: signoff
 signoff: lane top handoff
