@@ -8,6 +8,15 @@ set_wires
 set_barred_cells
 
 # Spread the cells around the fixed SRAMs, timing-driven
-global_placement -timing_driven -density $place_density
+#
+# FLOW_SEED draws another placement of the same netlist. The layer RC fit
+# takes its routes from such draws, so that it is never judged on a route
+# that it was fitted to.
+set place_args {}
+if {[info exists ::env(FLOW_SEED)] && $::env(FLOW_SEED) ne ""} {
+    lappend place_args -random_seed $::env(FLOW_SEED)
+    puts "global_place: placement seed $::env(FLOW_SEED)"
+}
+global_placement -timing_driven -density $place_density {*}$place_args
 
 save_stage global_place 1
