@@ -105,6 +105,24 @@ extract_parasitics -ext_model_file $extraction_rules
 set routed_length 0.0
 dict for {layer length} $length_total { set routed_length [expr {$routed_length + $length}] }
 
+# Write each net's wire, vias and extracted totals for the fit over
+# several routes, with a closing line that the fit checks for
+if {[info exists ::env(CHECK_NET_TABLE)]} {
+    set channel [open $::env(CHECK_NET_TABLE) w]
+    puts $channel "# $level $stage [file normalize $work/$stage.odb]"
+    puts $channel "# net resistance_ohm capacitance_ff, then wire um by layer and vias by bottom layer"
+    foreach entry $nets {
+        lassign $entry net row
+        set line [list [$net getName] [$net getTotalResistance] \
+            [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]]
+        dict for {column value} $row { lappend line [string map {"via " via:} $column] $value }
+        puts $channel [join $line \t]
+    }
+    puts $channel "# end [llength $nets] nets"
+    close $channel
+    puts "check_rc: wrote [llength $nets] nets to $::env(CHECK_NET_TABLE)"
+}
+
 # Solve the normal equations of a least-squares fit
 #
 # Columns are scaled to unit diagonal first, since lengths in microns and
