@@ -16,12 +16,9 @@ RTL_COMMON := rtl/rxsync_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 CELL_LISTS := $(sort $(wildcard flow/cells/*.txt))
-# Placement seed and wire values of the layer RC fit's own routes; both
-# empty in the main build
+# Placement seed of another draw of the flow, empty in the main build
 FLOW_SEED ?=
-FLOW_KIT_RC ?=
-LAYER_RC := $(if $(FLOW_KIT_RC),,$(wildcard flow/*.layer_rc.tcl))
-LAYOUT_COMMON := flow/common.tcl $(LAYER_RC) $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
+LAYOUT_COMMON := flow/common.tcl $(wildcard flow/*.layer_rc.tcl) $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
 
 .PHONY: all lane lane-tech lane-synth lane-floorplan lane-power lane-scan lane-global-place \
         lane-stitch lane-place lane-picture lane-cts lane-global-route lane-route lane-views lane-abstract \
@@ -38,7 +35,7 @@ all: lane top
 # content of an input changed, whatever the file dates say.
 define key
 @mkdir -p $(@D)
-@{ echo "$(KIT)"; $(if $(FLOW_SEED)$(FLOW_KIT_RC),echo "seed $(FLOW_SEED) kit_rc $(FLOW_KIT_RC)";) \
+@{ echo "$(KIT)"; $(if $(FLOW_SEED),echo "seed $(FLOW_SEED)";) \
    $(TOOL_VERSIONS); sha256sum $(filter-out FORCE,$^); } > $@.new 2>&1
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "key: $@ changed"; fi
 endef
@@ -48,7 +45,7 @@ define layout
 $(PNR_RUN) -log $(@D)/$(1).log flow/$(2)
 endef
 
-LANE_ENV = FLOW_LEVEL=rxsync_lane FLOW_WORK=$(LANE) FLOW_TECH=$(TECH) FLOW_SEED=$(FLOW_SEED) FLOW_KIT_RC=$(FLOW_KIT_RC) \
+LANE_ENV = FLOW_LEVEL=rxsync_lane FLOW_WORK=$(LANE) FLOW_TECH=$(TECH) FLOW_SEED=$(FLOW_SEED) \
            FLOW_SDC=constraints/rxsync_lane.func.sdc FLOW_SDC_SHIFT=constraints/rxsync_lane.shift.sdc
 
 # Technology set-up
@@ -174,7 +171,7 @@ lane-equiv: $(LANE)/equiv.ok
 lane: lane-place lane-picture lane-equiv lane-route lane-views
 
 # Top: the four lanes come in as the placed lane's views
-TOP_ENV = FLOW_LEVEL=rxsync FLOW_WORK=$(TOP) FLOW_TECH=$(TECH) FLOW_SEED=$(FLOW_SEED) FLOW_KIT_RC=$(FLOW_KIT_RC) \
+TOP_ENV = FLOW_LEVEL=rxsync FLOW_WORK=$(TOP) FLOW_TECH=$(TECH) FLOW_SEED=$(FLOW_SEED) \
           FLOW_SDC=constraints/rxsync.func.sdc FLOW_SDC_SHIFT=constraints/rxsync.shift.sdc
 LANE_VIEWS := $(LANE)/views/rxsync_lane.lef $(LANE)/views/rxsync_lane_ss.lib
 

@@ -251,55 +251,70 @@ targets-bad: $(LANE)/place.odb $(LANE)/cts.odb $(LANE)/final.odb tests/targets/c
 	  { echo "targets-bad: FAIL, no miss for the stage margin"; exit 1; }
 	@echo "targets-bad: PASS, the check failed on the SLVT share and the stage margin"
 
+# Other draws of the flow
+#
+# The layer RC fit and the stage table take three more routes of both
+# levels: the whole flow from RTL, exactly as the main build runs it, with
+# placement seeds 2, 3 and 4 (DRAW_SEEDS), each in its own build folder
+# under build/draws/. The seed is part of each stage's content key, and a
+# draw is built again only when its inputs change, the fitted layer RC
+# among them.
+DRAW_SEEDS ?= 2 3 4
+DRAWS = $(BUILD)/draws
+DRAW_ROUTES = $(foreach seed,$(DRAW_SEEDS),$(DRAWS)/seed$(seed)/rxsync/final.odb)
+
+.PHONY: draws FORCE
+
+$(DRAWS)/seed%/rxsync/final.odb: FORCE
+	@mkdir -p $(DRAWS)
+	@echo "draws: the flow with placement seed $*"
+	$(MAKE) --no-print-directory -f Makefile BUILD=$(DRAWS)/seed$* FLOW_SEED=$* \
+	  $(DRAWS)/seed$*/rxsync_lane/final.odb $(DRAWS)/seed$*/rxsync/final.odb > $(DRAWS)/seed$*.log 2>&1 || \
+	  { tail -n 20 $(DRAWS)/seed$*.log; echo "draws: the flow with seed $* failed, see $(DRAWS)/seed$*.log"; exit 1; }
+
+draws: $(DRAW_ROUTES)
+
 # Fitted layer RC of each level
 #
-# The fit is made on three routes of both levels that are never judged:
-# the whole flow from RTL with placement seeds 2, 3 and 4 (FIT_SEEDS), each
-# in its own build folder under build/fit/, with the kit's layer RC in
-# every estimate, so that the fit does not depend on its own last result.
-# The seed and the kit setting are part of each stage's content key, and a
-# fit route is built again only when its inputs change. check_rc writes
-# each route's nets with their extracted totals, and fit_layer_rc pools
-# them into one least-squares fit per level. A layer keeps the kit's value
-# unless 20,000 um and 1% of the fit routes' signal wire lie on it. Commit
-# the two files when the fit is renewed. The main build's final route is
-# then judged by lane-check-rc and top-check-rc.
-FIT_SEEDS ?= 2 3 4
+# The fit is made on the three draws, never on the main build, whose final
+# route is judged by lane-check-rc and top-check-rc. check_rc writes each
+# draw's nets with their extracted totals, and fit_layer_rc pools them
+# into one least-squares fit per level. A layer keeps the kit's value
+# unless 20,000 um and 1% of the draws' signal wire lie on it. The draws
+# are routed with the fitted file in force, so a new fit changes them: a
+# file stays as it is when the new fit lies within 2% of it on every
+# layer, and is rewritten otherwise, after which the target can be run
+# again. Commit the two files with the run that wrote them.
 FIT = $(BUILD)/fit
 FIT_LEAST_WIRE = 20000
 FIT_LEAST_SHARE = 1.0
-FIT_ROUTES = $(foreach seed,$(FIT_SEEDS),$(FIT)/seed$(seed)/rxsync/final.odb)
+FIT_TOLERANCE = 2.0
 
-.PHONY: fit-layer-rc fit-routes FORCE
+.PHONY: fit-layer-rc
 
-$(FIT)/seed%/rxsync/final.odb: FORCE
-	@echo "fit-layer-rc: route with placement seed $*, the kit's layer RC"
-	$(MAKE) --no-print-directory -f Makefile BUILD=$(FIT)/seed$* FLOW_SEED=$* FLOW_KIT_RC=1 \
-	  $(FIT)/seed$*/rxsync_lane/final.odb $(FIT)/seed$*/rxsync/final.odb > $(FIT)/seed$*.log 2>&1 || \
-	  { tail -n 20 $(FIT)/seed$*.log; echo "fit-layer-rc: the route with seed $* failed, see $(FIT)/seed$*.log"; exit 1; }
-
-fit-routes: $(FIT_ROUTES)
-
-# Net tables of one level: level, level's folder name in each fit build
+# Net tables of one level's draws
 define fit_tables
-for seed in $(FIT_SEEDS); do \
-  echo "fit-layer-rc: reading $(1) seed $$seed"; \
-  FLOW_LEVEL=$(1) FLOW_WORK=$(FIT)/seed$$seed/$(1) FLOW_TECH=$(FIT)/seed$$seed/tech \
+for seed in $(DRAW_SEEDS); do \
+  echo "fit-layer-rc: reading $(1) of draw $$seed"; \
+  FLOW_LEVEL=$(1) FLOW_WORK=$(DRAWS)/seed$$seed/$(1) FLOW_TECH=$(DRAWS)/seed$$seed/tech \
     FLOW_SDC=constraints/$(1).func.sdc FLOW_SDC_SHIFT=constraints/$(1).shift.sdc \
     CHECK_NET_TABLE=$(FIT)/$(1)_seed$$seed.nets $(PNR_RUN) flow/check_rc.tcl > $(FIT)/$(1)_seed$$seed.log 2>&1; \
   grep -q '^check_rc: wrote ' $(FIT)/$(1)_seed$$seed.log || \
-    { echo "fit-layer-rc: no net table from $(FIT)/seed$$seed/$(1)"; exit 1; }; \
+    { echo "fit-layer-rc: no net table from $(DRAWS)/seed$$seed/$(1)"; exit 1; }; \
 done
 endef
 
-fit-layer-rc: fit-routes flow/check_rc.tcl flow/fit_layer_rc.py
+fit-layer-rc: draws flow/check_rc.tcl flow/fit_layer_rc.py
+	@mkdir -p $(FIT)
 	$(call fit_tables,rxsync_lane)
 	$(call fit_tables,rxsync)
 	for level in rxsync_lane rxsync; do \
-	  python3 flow/fit_layer_rc.py --level $$level --kit-rc $(FIT)/seed$(firstword $(FIT_SEEDS))/tech/rc.tcl \
-	    --least-wire $(FIT_LEAST_WIRE) --least-share $(FIT_LEAST_SHARE) --output flow/$$level.layer_rc.tcl \
-	    $(foreach seed,$(FIT_SEEDS),seed$(seed)=$(FIT)/$${level}_seed$(seed).nets) \
-	    | tee $(FIT)/$$level.fit.log || exit 1; \
+	  python3 flow/fit_layer_rc.py --level $$level --kit-rc $(DRAWS)/seed$(firstword $(DRAW_SEEDS))/tech/rc.tcl \
+	    --least-wire $(FIT_LEAST_WIRE) --least-share $(FIT_LEAST_SHARE) \
+	    --output flow/$$level.layer_rc.tcl --tolerance $(FIT_TOLERANCE) \
+	    $(foreach seed,$(DRAW_SEEDS),seed$(seed)=$(FIT)/$${level}_seed$(seed).nets) \
+	    | tee $(FIT)/$$level.fit.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	done
 
 # Static IR drop of the routed top
@@ -336,3 +351,39 @@ ir-bad: $(TOP_DIR)/final.odb $(TOP_DIR)/power_sources.txt $(IR_LANE_REPORT) flow
 	    { echo "ir-bad: FAIL, no drop miss for $$net"; exit 1; }; \
 	done
 	@echo "ir-bad: PASS, the check failed on the drop of VDD and of VSS"
+
+# Slack from stage to stage, on the main build and the three draws
+#
+# Placement is timed here in both corners, since the flow times it at SS
+# alone; the later stages come from the flow's own figures.
+STAGE_MARGIN = 25
+
+.PHONY: stage-table
+
+stage-table: $(LANE)/final.odb $(TOP_DIR)/final.odb draws flow/stage_timing.tcl tests/targets/stage_table.py
+	@mkdir -p $(CHECKS)
+	for build in $(BUILD) $(foreach seed,$(DRAW_SEEDS),$(DRAWS)/seed$(seed)); do \
+	  for level in rxsync_lane rxsync; do \
+	    echo "stage-table: timing the placement of $$build/$$level"; \
+	    FLOW_LEVEL=$$level FLOW_WORK=$$build/$$level FLOW_TECH=$(TECH) CHECK_STAGE=place \
+	      FLOW_SDC=constraints/$$level.func.sdc FLOW_SDC_SHIFT=constraints/$$level.shift.sdc \
+	      $(PNR_RUN) flow/stage_timing.tcl > $$build/$$level/place_scenes.log 2>&1 || \
+	      { tail -n 5 $$build/$$level/place_scenes.log; exit 1; }; \
+	  done; \
+	done
+	status=0; for level in rxsync_lane rxsync; do \
+	  python3 tests/targets/stage_table.py --level $$level --margin $(STAGE_MARGIN) main=$(BUILD)/$$level \
+	    $(foreach seed,$(DRAW_SEEDS),seed$(seed)=$(DRAWS)/seed$(seed)/$$level) | tee $(CHECKS)/$$level.stages.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
+
+# Signal wire by layer and region, with neighbours and supply metal
+.PHONY: lane-wire-report top-wire-report
+
+lane-wire-report: $(LANE)/final.odb flow/wire_report.tcl
+	@mkdir -p $(RC_CHECK)
+	$(LANE_RC_ENV) $(PNR_RUN) flow/wire_report.tcl 2>&1 | tee $(RC_CHECK)/rxsync_lane.wires.log
+
+top-wire-report: $(TOP_DIR)/final.odb flow/wire_report.tcl
+	@mkdir -p $(RC_CHECK)
+	$(TOP_RC_ENV) $(PNR_RUN) flow/wire_report.tcl 2>&1 | tee $(RC_CHECK)/rxsync.wires.log

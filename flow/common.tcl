@@ -117,14 +117,9 @@ proc read_constraints {sdc {mode ""}} {
 proc set_wires {} {
     source $::tech_dir/rc.tcl
 
-    # Take the level's layer RC fitted to extraction, where it exists. The
-    # fit's own routes keep the kit's values (FLOW_KIT_RC), so that the fit
-    # does not depend on its own last result.
+    # Take the level's layer RC fitted to extraction, where it exists
     set fitted [file join $::flow_dir $::level.layer_rc.tcl]
-    set kit_only [expr {[info exists ::env(FLOW_KIT_RC)] && $::env(FLOW_KIT_RC) ne ""}]
-    if {$kit_only} {
-        puts "wires: the kit's layer RC only"
-    } elseif {[file exists $fitted]} {
+    if {[file exists $fitted]} {
         source $fitted
         puts "wires: layer RC fitted to extraction from $fitted"
     }
