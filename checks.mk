@@ -358,7 +358,7 @@ ir-bad: $(TOP_DIR)/final.odb $(TOP_DIR)/power_sources.txt $(IR_LANE_REPORT) flow
 # alone; the later stages come from the flow's own figures.
 STAGE_MARGIN = 25
 
-.PHONY: stage-table
+.PHONY: stage-table stage-table-bad
 
 stage-table: $(LANE)/final.odb $(TOP_DIR)/final.odb draws flow/stage_timing.tcl tests/targets/stage_table.py
 	@mkdir -p $(CHECKS)
@@ -380,10 +380,40 @@ stage-table: $(LANE)/final.odb $(TOP_DIR)/final.odb draws flow/stage_timing.tcl 
 # Signal wire by layer and region, with neighbours and supply metal
 .PHONY: lane-wire-report top-wire-report
 
-lane-wire-report: $(LANE)/final.odb flow/wire_report.tcl
+lane-wire-report: $(LANE)/final.odb flow/wire_report.tcl flow/fit_layer_rc.py
 	@mkdir -p $(RC_CHECK)
-	$(LANE_RC_ENV) $(PNR_RUN) flow/wire_report.tcl 2>&1 | tee $(RC_CHECK)/rxsync_lane.wires.log
+	$(LANE_RC_ENV) WIRE_NET_TABLE=$(RC_CHECK)/rxsync_lane.regions.nets $(PNR_RUN) flow/wire_report.tcl 2>&1 \
+	  | tee $(RC_CHECK)/rxsync_lane.wires.log
+	@echo "lane-wire-report: capacitance of each layer by region"
+	python3 flow/fit_layer_rc.py --level rxsync_lane route=$(RC_CHECK)/rxsync_lane.regions.nets \
+	  | tee $(RC_CHECK)/rxsync_lane.regions.log
 
-top-wire-report: $(TOP_DIR)/final.odb flow/wire_report.tcl
+top-wire-report: $(TOP_DIR)/final.odb flow/wire_report.tcl flow/fit_layer_rc.py
 	@mkdir -p $(RC_CHECK)
-	$(TOP_RC_ENV) $(PNR_RUN) flow/wire_report.tcl 2>&1 | tee $(RC_CHECK)/rxsync.wires.log
+	$(TOP_RC_ENV) WIRE_NET_TABLE=$(RC_CHECK)/rxsync.regions.nets $(PNR_RUN) flow/wire_report.tcl 2>&1 \
+	  | tee $(RC_CHECK)/rxsync.wires.log
+	@echo "top-wire-report: capacitance of each layer by region"
+	python3 flow/fit_layer_rc.py --level rxsync route=$(RC_CHECK)/rxsync.regions.nets | tee $(RC_CHECK)/rxsync.regions.log
+
+# The stage table on a copy of the main lane whose routed setup slack lies
+# 30 ps below the tree's must fail on that copy alone
+STAGE_BAD = $(CHECKS)/stage_bad
+
+stage-table-bad: $(LANE)/final.odb tests/targets/stage_table.py tests/targets/break_figures.awk
+	rm -rf $(STAGE_BAD)
+	@mkdir -p $(STAGE_BAD)/broken
+	@test -f $(LANE)/place.scenes || { echo "stage-table-bad: run make stage-table first"; exit 1; }
+	cp $(LANE)/place.scenes $(LANE)/cts.figures $(LANE)/global_route.figures $(STAGE_BAD)/broken
+	awk -f tests/targets/break_figures.awk $(LANE)/cts.figures $(LANE)/final.figures > $(STAGE_BAD)/broken/final.figures
+	@echo "stage-table-bad: tabulating $(LANE) and $(STAGE_BAD)/broken"
+	@if python3 tests/targets/stage_table.py --level rxsync_lane --margin $(STAGE_MARGIN) \
+	    main=$(LANE) broken=$(STAGE_BAD)/broken > $(STAGE_BAD)/table.log 2>&1; then \
+	  echo "stage-table-bad: FAIL, the table passed the broken figures"; exit 1; \
+	fi
+	@grep -E 'MISS|ok |FAIL' $(STAGE_BAD)/table.log
+	@grep -q 'MISS  broken: routed setup at SS 30.0 ps' $(STAGE_BAD)/table.log || \
+	  { echo "stage-table-bad: FAIL, no miss for the broken copy"; exit 1; }
+	@if grep -q 'MISS  main:' $(STAGE_BAD)/table.log; then \
+	  echo "stage-table-bad: FAIL, the main lane missed as well"; exit 1; \
+	fi
+	@echo "stage-table-bad: PASS, the table failed on the broken copy alone"

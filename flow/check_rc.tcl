@@ -329,6 +329,23 @@ foreach entry [lrange $errors 0 9] {
     lassign $entry error start end extracted estimated
     puts [format "check_rc:   %+6.2f%%  %7.1f %7.1f  %s -> %s" $error [expr {1e12 * $extracted}] [expr {1e12 * $estimated}] $start $end]
 }
+# Count the paths by the size of their error
+set bins {1 2 3 4 5}
+set counts [lrepeat [expr {[llength $bins] + 1}] 0]
+foreach entry $errors {
+    set size [expr {abs([lindex $entry 0])}]
+    set index 0
+    while {$index < [llength $bins] && $size > [lindex $bins $index]} { incr index }
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+}
+set low 0
+set ranges {}
+foreach high $bins count [lrange $counts 0 end-1] {
+    lappend ranges "$low-$high% $count"
+    set low $high
+}
+lappend ranges "over $low% [lindex $counts end]"
+puts "check_rc: paths by error: [join $ranges {, }]"
 set worst_path_pct [expr {[llength $errors] ? abs([lindex $errors 0 0]) : 0.0}]
 set over 0
 foreach entry $errors {

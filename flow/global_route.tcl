@@ -50,6 +50,13 @@ set slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 if {$overflow > 0} {
     error "global_route: $overflow tracks of overflow; see $work/global_route.congestion.rpt"
 }
+# A seeded draw goes on to the detailed route, so that the stage table
+# sees where its slack ends.
 if {$slack < $tree_slack - $stage_margin} {
-    error [format "global_route: setup slack %.1f ps, %.1f ps after the tree" $slack $tree_slack]
+    set message [format "global_route: setup slack %.1f ps, %.1f ps after the tree" $slack $tree_slack]
+    if {[info exists ::env(FLOW_SEED)] && $::env(FLOW_SEED) ne ""} {
+        puts "$message, beyond the stage margin; the draw with seed $::env(FLOW_SEED) goes on"
+    } else {
+        error $message
+    }
 }
