@@ -397,25 +397,30 @@ top-wire-report: $(TOP_DIR)/final.odb flow/wire_report.tcl flow/fit_layer_rc.py
 	@echo "top-wire-report: capacitance of each layer by region"
 	python3 flow/fit_layer_rc.py --level rxsync route=$(RC_CHECK)/rxsync.regions.nets | tee $(RC_CHECK)/rxsync.regions.log
 
-# The stage table on a copy of the main lane whose routed setup slack lies
-# 30 ps below the tree's must fail on that copy alone
+# The stage table on two copies of the main lane's figures must fail on
+# the copy whose routed setup slack lies 30 ps below the tree's, and pass
+# the copy whose routed slack equals the tree's
 STAGE_BAD = $(CHECKS)/stage_bad
 
 stage-table-bad: $(LANE)/final.odb tests/targets/stage_table.py tests/targets/break_figures.awk
 	rm -rf $(STAGE_BAD)
-	@mkdir -p $(STAGE_BAD)/broken
+	@mkdir -p $(STAGE_BAD)/broken $(STAGE_BAD)/level
 	@test -f $(LANE)/place.scenes || { echo "stage-table-bad: run make stage-table first"; exit 1; }
-	cp $(LANE)/place.scenes $(LANE)/cts.figures $(LANE)/global_route.figures $(STAGE_BAD)/broken
+	for copy in broken level; do \
+	  cp $(LANE)/place.scenes $(LANE)/cts.figures $(LANE)/global_route.figures $(STAGE_BAD)/$$copy; \
+	done
 	awk -f tests/targets/break_figures.awk $(LANE)/cts.figures $(LANE)/final.figures > $(STAGE_BAD)/broken/final.figures
-	@echo "stage-table-bad: tabulating $(LANE) and $(STAGE_BAD)/broken"
+	awk 'FNR == NR { if ($$1 == "setup_slack_func_SS_ps") slack = $$2; next } \
+	     $$1 == "setup_slack_func_SS_ps" { $$2 = slack } { print }' \
+	  $(LANE)/cts.figures $(LANE)/final.figures > $(STAGE_BAD)/level/final.figures
+	@echo "stage-table-bad: tabulating $(STAGE_BAD)/broken and $(STAGE_BAD)/level"
 	@if python3 tests/targets/stage_table.py --level rxsync_lane --margin $(STAGE_MARGIN) \
-	    main=$(LANE) broken=$(STAGE_BAD)/broken > $(STAGE_BAD)/table.log 2>&1; then \
+	    level=$(STAGE_BAD)/level broken=$(STAGE_BAD)/broken > $(STAGE_BAD)/table.log 2>&1; then \
 	  echo "stage-table-bad: FAIL, the table passed the broken figures"; exit 1; \
 	fi
 	@grep -E 'MISS|ok |FAIL' $(STAGE_BAD)/table.log
 	@grep -q 'MISS  broken: routed setup at SS 30.0 ps' $(STAGE_BAD)/table.log || \
 	  { echo "stage-table-bad: FAIL, no miss for the broken copy"; exit 1; }
-	@if grep -q 'MISS  main:' $(STAGE_BAD)/table.log; then \
-	  echo "stage-table-bad: FAIL, the main lane missed as well"; exit 1; \
-	fi
+	@grep -q 'ok    level: routed setup at SS 0.0 ps' $(STAGE_BAD)/table.log || \
+	  { echo "stage-table-bad: FAIL, the level copy did not pass"; exit 1; }
 	@echo "stage-table-bad: PASS, the table failed on the broken copy alone"
