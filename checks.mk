@@ -424,3 +424,17 @@ stage-table-bad: $(LANE)/final.odb tests/targets/stage_table.py tests/targets/br
 	@grep -q 'ok    level: routed setup at SS 0.0 ps' $(STAGE_BAD)/table.log || \
 	  { echo "stage-table-bad: FAIL, the level copy did not pass"; exit 1; }
 	@echo "stage-table-bad: PASS, the table failed on the broken copy alone"
+
+# Slack of chosen endpoints of the top after the tree, at global route and
+# routed, with the worst of each stage
+STAGE_PINS ?= u_lane0/cfg_wdata[10] u_lane0/ctrl_read_start[8]
+
+.PHONY: top-stage-paths
+
+top-stage-paths: $(TOP_DIR)/final.odb flow/stage_timing.tcl
+	@mkdir -p $(CHECKS)
+	for stage in cts global_route final; do \
+	  $(TOP_RC_ENV) CHECK_STAGE=$$stage CHECK_PINS='$(STAGE_PINS)' $(PNR_RUN) flow/stage_timing.tcl \
+	    > $(CHECKS)/rxsync.paths_$$stage.log 2>&1 || { tail -n 5 $(CHECKS)/rxsync.paths_$$stage.log; exit 1; }; \
+	  grep '^stage_timing' $(CHECKS)/rxsync.paths_$$stage.log; \
+	done
