@@ -8,11 +8,12 @@ after the kit's values). This record compares those values and the timing
 that they give with extraction of the routed levels, and gives how setup
 and hold slack move from placement to the routed layout.
 
-All figures below come from commit 88b7d45. The routed level that is
-judged is the final route of the main build (``make lane top``), which no
-fit has seen. Timing figures rest on the typical-only SRAM views with a 10%
-derate, so every slack and path delay here is an estimate. The layer R and
-C figures do not depend on them.
+All layouts below were built at commit 88b7d45, and later commits change
+only checks and records. The routed level that is judged is the final route
+of the main build (``make lane top``), which no fit has seen. Timing figures
+rest on the typical-only SRAM views with a 10% derate, so every slack and
+path delay here is an estimate. The layer R and C figures do not depend on
+them.
 
 How extraction is compared
 --------------------------
