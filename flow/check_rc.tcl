@@ -105,6 +105,24 @@ extract_parasitics -ext_model_file $extraction_rules
 set routed_length 0.0
 dict for {layer length} $length_total { set routed_length [expr {$routed_length + $length}] }
 
+# Write each net's wire, vias and extracted totals for the fit over
+# several routes, with a closing line that the fit checks for
+if {[info exists ::env(CHECK_NET_TABLE)]} {
+    set channel [open $::env(CHECK_NET_TABLE) w]
+    puts $channel "# $level $stage [file normalize $work/$stage.odb]"
+    puts $channel "# net resistance_ohm capacitance_ff, then wire um by layer and vias by bottom layer"
+    foreach entry $nets {
+        lassign $entry net row
+        set line [list [$net getName] [$net getTotalResistance] \
+            [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]]
+        dict for {column value} $row { lappend line [string map {"via " via:} $column] $value }
+        puts $channel [join $line \t]
+    }
+    puts $channel "# end [llength $nets] nets"
+    close $channel
+    puts "check_rc: wrote [llength $nets] nets to $::env(CHECK_NET_TABLE)"
+}
+
 # Solve the normal equations of a least-squares fit
 #
 # Columns are scaled to unit diagonal first, since lengths in microns and
@@ -311,6 +329,23 @@ foreach entry [lrange $errors 0 9] {
     lassign $entry error start end extracted estimated
     puts [format "check_rc:   %+6.2f%%  %7.1f %7.1f  %s -> %s" $error [expr {1e12 * $extracted}] [expr {1e12 * $estimated}] $start $end]
 }
+# Count the paths by the size of their error
+set bins {1 2 3 4 5}
+set counts [lrepeat [expr {[llength $bins] + 1}] 0]
+foreach entry $errors {
+    set size [expr {abs([lindex $entry 0])}]
+    set index 0
+    while {$index < [llength $bins] && $size > [lindex $bins $index]} { incr index }
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+}
+set low 0
+set ranges {}
+foreach high $bins count [lrange $counts 0 end-1] {
+    lappend ranges "$low-$high% $count"
+    set low $high
+}
+lappend ranges "over $low% [lindex $counts end]"
+puts "check_rc: paths by error: [join $ranges {, }]"
 set worst_path_pct [expr {[llength $errors] ? abs([lindex $errors 0 0]) : 0.0}]
 set over 0
 foreach entry $errors {
