@@ -258,3 +258,71 @@ proc read_figures {stage} {
     close $channel
     return $figures
 }
+
+# Redraw the grid's vias onto the SRAMs' M4 supply bars
+#
+# pdngen pads each of these vias to the bar's full 96 nm height, and the kit
+# forbids a short M4 shape whose height is an even multiple of the 24 nm
+# minimum width (M4.W.3). The SRAMs have no layout of their own, so the pad
+# stands alone in the GDS. Each via is redrawn in place with a 72 nm pad
+# and one row of square cuts, which the pad encloses by 24 nm above and
+# below.
+proc redraw_sram_supply_vias {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set m4 [$tech findLayer M4]
+    set m5 [$tech findLayer M5]
+    set v4 [$tech findLayer V4]
+    set pad_half 36
+    set cut_half 12
+    set cut_pitch 58
+
+    set srams {}
+    foreach inst [macro_instances] {
+        if {[string match fakeram* [[$inst getMaster] getName]]} { lappend srams [$inst getBBox] }
+    }
+
+    # Find the vias that land on the bars
+    set found {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                if {[[$via getBottomLayer] getName] ne "M4"} continue
+                lassign [$box getViaXY] x y
+                foreach bounds $srams {
+                    if {$x > [$bounds xMin] && $x < [$bounds xMax] && $y > [$bounds yMin] && $y < [$bounds yMax]} {
+                        lappend found [list $swire $box [expr {[$box xMax] - [$box xMin]}] [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+                        break
+                    }
+                }
+            }
+        }
+    }
+
+    # Replace each with a via as wide as the one that pdngen drew
+    set count 0
+    foreach entry $found {
+        lassign $entry swire box width x y
+        set name sram_via45_$width
+        set via [$block findVia $name]
+        if {$via eq "NULL"} {
+            set via [odb::dbVia_create $block $name]
+            set half [expr {$width / 2}]
+            odb::dbBox_create $via $m4 -$half -$pad_half [expr {$width - $half}] $pad_half
+            odb::dbBox_create $via $m5 -$half -$pad_half [expr {$width - $half}] $pad_half
+            set cuts [expr {($width - 2 * $cut_half) / $cut_pitch + 1}]
+            set first [expr {-($cuts - 1) * $cut_pitch / 2}]
+            for {set i 0} {$i < $cuts} {incr i} {
+                set centre [expr {$first + $i * $cut_pitch}]
+                odb::dbBox_create $via $v4 [expr {$centre - $cut_half}] -$cut_half [expr {$centre + $cut_half}] $cut_half
+            }
+        }
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr count
+    }
+    puts "power: redrew $count vias onto the SRAMs' supply bars"
+}

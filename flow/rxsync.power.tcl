@@ -60,6 +60,7 @@ define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE -hal
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+redraw_sram_supply_vias
 
 # Check every supply pin and net
 set open_pins {}

@@ -30,6 +30,7 @@ define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo
 add_pdn_connect -grid sram -layers [list M4 $strap_layer]
 
 pdngen
+redraw_sram_supply_vias
 
 # Check every supply pin and net
 set open_pins {}
