@@ -285,6 +285,14 @@ IR_ENV = FLOW_LEVEL=rxsync FLOW_WORK=$(TOP_DIR) FLOW_TECH=$(TECH) \
          FLOW_SDC=constraints/rxsync.func.sdc FLOW_SDC_SHIFT=constraints/rxsync.shift.sdc \
          CHECK_LANE_REPORT=$(IR_LANE_REPORT)
 
+# Feed points of both levels, written by the power grid stage, go into the
+# [power] tables of the sign-off configurations
+.PHONY: power-sources
+
+power-sources: $(LANE)/power_sources.txt $(TOP_DIR)/power_sources.txt flow/power_sources.py
+	python3 flow/power_sources.py $(LANE)/power_sources.txt signoff/rxsync_lane.toml
+	python3 flow/power_sources.py $(TOP_DIR)/power_sources.txt signoff/rxsync.toml
+
 .PHONY: top-check-ir ir-bad
 
 top-check-ir: $(TOP_DIR)/final.odb $(TOP_DIR)/power_sources.txt $(IR_LANE_REPORT) flow/check_ir.tcl

@@ -45,9 +45,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [e
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Cut pitches keep the upper vias apart by the kit's spacing rules. Each
-# stack from M5 to M8 gets at most two rows of cuts, because its M6 pad
-# would otherwise span the whole M8 strap, over the kit's widest M6 of
-# 640 nm (M6.W.2).
+# stack from M5 to M8 gets at most stack_rows rows of cuts, because its M6
+# pad would otherwise span the whole M8 strap, over the kit's widest M6 of
+# 640 nm (M6.W.2). Four rows give a 288 nm pad, an odd multiple of the
+# 32 nm M6 width as M6.W.3 asks.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

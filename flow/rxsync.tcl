@@ -37,11 +37,14 @@ set rail_width 0.018
 set strap_width 0.216
 set strap_pitch 5.4
 set strap_offset 1.35
-set m8_width 1.6
+# M8 and M9 straps are as wide as the kit allows (M8.W.5 and M9.W.5). M9
+# repeats at the M8 pitch, because the chip's grid feeds each M9 strap only
+# every feed_pitch along it.
+set m8_width 2.0
 set m8_pitch 10.8
-set m9_width 1.6
-set m9_pitch 21.6
-set stack_rows 2
+set m9_width 2.0
+set m9_pitch 10.8
+set stack_rows 4
 # The chip's grid feeds each M9 strap at points this far apart.
 set feed_pitch 50.0
 

@@ -38,188 +38,365 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
 # The chip's grid feeds the block's M9 straps at points 50 um apart along
-# each strap (rxsync specification, Power). The layout flow writes them to
-# build/rxsync/power_sources.txt.
+# each strap (rxsync specification, Power). The lists below are generated:
+# the power grid stage writes the points to build/rxsync/power_sources.txt,
+# and make power-sources (flow/power_sources.py) copies them here.
 [power]
 sources.VDD = [
-    ["M9", 6.480, 26.071],
-    ["M9", 6.480, 76.071],
-    ["M9", 6.480, 126.071],
-    ["M9", 6.480, 176.071],
-    ["M9", 28.080, 26.071],
-    ["M9", 28.080, 76.071],
-    ["M9", 28.080, 126.071],
-    ["M9", 28.080, 176.071],
-    ["M9", 49.680, 26.071],
-    ["M9", 49.680, 76.071],
-    ["M9", 49.680, 126.071],
-    ["M9", 49.680, 176.071],
-    ["M9", 71.280, 26.071],
-    ["M9", 71.280, 76.071],
-    ["M9", 71.280, 126.071],
-    ["M9", 71.280, 176.071],
-    ["M9", 92.880, 26.071],
-    ["M9", 92.880, 76.071],
-    ["M9", 92.880, 126.071],
-    ["M9", 92.880, 176.071],
-    ["M9", 114.480, 26.071],
-    ["M9", 114.480, 76.071],
-    ["M9", 114.480, 126.071],
-    ["M9", 114.480, 176.071],
-    ["M9", 136.080, 26.071],
-    ["M9", 136.080, 76.071],
-    ["M9", 136.080, 126.071],
-    ["M9", 136.080, 176.071],
-    ["M9", 157.680, 26.071],
-    ["M9", 157.680, 76.071],
-    ["M9", 157.680, 126.071],
-    ["M9", 157.680, 176.071],
-    ["M9", 179.280, 26.071],
-    ["M9", 179.280, 76.071],
-    ["M9", 179.280, 126.071],
-    ["M9", 179.280, 176.071],
-    ["M9", 200.880, 26.071],
-    ["M9", 200.880, 76.071],
-    ["M9", 200.880, 126.071],
-    ["M9", 200.880, 176.071],
-    ["M9", 222.480, 26.071],
-    ["M9", 222.480, 76.071],
-    ["M9", 222.480, 126.071],
-    ["M9", 222.480, 176.071],
-    ["M9", 244.080, 26.071],
-    ["M9", 244.080, 76.071],
-    ["M9", 244.080, 126.071],
-    ["M9", 244.080, 176.071],
-    ["M9", 265.680, 26.071],
-    ["M9", 265.680, 76.071],
-    ["M9", 265.680, 126.071],
-    ["M9", 265.680, 176.071],
-    ["M9", 287.280, 26.071],
-    ["M9", 287.280, 76.071],
-    ["M9", 287.280, 126.071],
-    ["M9", 287.280, 176.071],
-    ["M9", 308.880, 26.071],
-    ["M9", 308.880, 76.071],
-    ["M9", 308.880, 126.071],
-    ["M9", 308.880, 176.071],
-    ["M9", 330.480, 26.071],
-    ["M9", 330.480, 76.071],
-    ["M9", 330.480, 126.071],
-    ["M9", 330.480, 176.071],
-    ["M9", 352.080, 26.071],
-    ["M9", 352.080, 76.071],
-    ["M9", 352.080, 126.071],
-    ["M9", 352.080, 176.071],
-    ["M9", 373.680, 26.071],
-    ["M9", 373.680, 76.071],
-    ["M9", 373.680, 126.071],
-    ["M9", 373.680, 176.071],
-    ["M9", 395.280, 26.071],
-    ["M9", 395.280, 76.071],
-    ["M9", 395.280, 126.071],
-    ["M9", 395.280, 176.071],
-    ["M9", 416.880, 26.071],
-    ["M9", 416.880, 76.071],
-    ["M9", 416.880, 126.071],
-    ["M9", 416.880, 176.071],
-    ["M9", 438.480, 26.071],
-    ["M9", 438.480, 76.071],
-    ["M9", 438.480, 126.071],
-    ["M9", 438.480, 176.071],
-    ["M9", 460.080, 26.071],
-    ["M9", 460.080, 76.071],
-    ["M9", 460.080, 126.071],
-    ["M9", 460.080, 176.071],
+    ["M9", 3.780, 26.071],
+    ["M9", 3.780, 76.071],
+    ["M9", 3.780, 126.071],
+    ["M9", 3.780, 176.071],
+    ["M9", 14.580, 26.071],
+    ["M9", 14.580, 76.071],
+    ["M9", 14.580, 126.071],
+    ["M9", 14.580, 176.071],
+    ["M9", 25.380, 26.071],
+    ["M9", 25.380, 76.071],
+    ["M9", 25.380, 126.071],
+    ["M9", 25.380, 176.071],
+    ["M9", 36.180, 26.071],
+    ["M9", 36.180, 76.071],
+    ["M9", 36.180, 126.071],
+    ["M9", 36.180, 176.071],
+    ["M9", 46.980, 26.071],
+    ["M9", 46.980, 76.071],
+    ["M9", 46.980, 126.071],
+    ["M9", 46.980, 176.071],
+    ["M9", 57.780, 26.071],
+    ["M9", 57.780, 76.071],
+    ["M9", 57.780, 126.071],
+    ["M9", 57.780, 176.071],
+    ["M9", 68.580, 26.071],
+    ["M9", 68.580, 76.071],
+    ["M9", 68.580, 126.071],
+    ["M9", 68.580, 176.071],
+    ["M9", 79.380, 26.071],
+    ["M9", 79.380, 76.071],
+    ["M9", 79.380, 126.071],
+    ["M9", 79.380, 176.071],
+    ["M9", 90.180, 26.071],
+    ["M9", 90.180, 76.071],
+    ["M9", 90.180, 126.071],
+    ["M9", 90.180, 176.071],
+    ["M9", 100.980, 26.071],
+    ["M9", 100.980, 76.071],
+    ["M9", 100.980, 126.071],
+    ["M9", 100.980, 176.071],
+    ["M9", 111.780, 26.071],
+    ["M9", 111.780, 76.071],
+    ["M9", 111.780, 126.071],
+    ["M9", 111.780, 176.071],
+    ["M9", 122.580, 26.071],
+    ["M9", 122.580, 76.071],
+    ["M9", 122.580, 126.071],
+    ["M9", 122.580, 176.071],
+    ["M9", 133.380, 26.071],
+    ["M9", 133.380, 76.071],
+    ["M9", 133.380, 126.071],
+    ["M9", 133.380, 176.071],
+    ["M9", 144.180, 26.071],
+    ["M9", 144.180, 76.071],
+    ["M9", 144.180, 126.071],
+    ["M9", 144.180, 176.071],
+    ["M9", 154.980, 26.071],
+    ["M9", 154.980, 76.071],
+    ["M9", 154.980, 126.071],
+    ["M9", 154.980, 176.071],
+    ["M9", 165.780, 26.071],
+    ["M9", 165.780, 76.071],
+    ["M9", 165.780, 126.071],
+    ["M9", 165.780, 176.071],
+    ["M9", 176.580, 26.071],
+    ["M9", 176.580, 76.071],
+    ["M9", 176.580, 126.071],
+    ["M9", 176.580, 176.071],
+    ["M9", 187.380, 26.071],
+    ["M9", 187.380, 76.071],
+    ["M9", 187.380, 126.071],
+    ["M9", 187.380, 176.071],
+    ["M9", 198.180, 26.071],
+    ["M9", 198.180, 76.071],
+    ["M9", 198.180, 126.071],
+    ["M9", 198.180, 176.071],
+    ["M9", 208.980, 26.071],
+    ["M9", 208.980, 76.071],
+    ["M9", 208.980, 126.071],
+    ["M9", 208.980, 176.071],
+    ["M9", 219.780, 26.071],
+    ["M9", 219.780, 76.071],
+    ["M9", 219.780, 126.071],
+    ["M9", 219.780, 176.071],
+    ["M9", 230.580, 26.071],
+    ["M9", 230.580, 76.071],
+    ["M9", 230.580, 126.071],
+    ["M9", 230.580, 176.071],
+    ["M9", 241.380, 26.071],
+    ["M9", 241.380, 76.071],
+    ["M9", 241.380, 126.071],
+    ["M9", 241.380, 176.071],
+    ["M9", 252.180, 26.071],
+    ["M9", 252.180, 76.071],
+    ["M9", 252.180, 126.071],
+    ["M9", 252.180, 176.071],
+    ["M9", 262.980, 26.071],
+    ["M9", 262.980, 76.071],
+    ["M9", 262.980, 126.071],
+    ["M9", 262.980, 176.071],
+    ["M9", 273.780, 26.071],
+    ["M9", 273.780, 76.071],
+    ["M9", 273.780, 126.071],
+    ["M9", 273.780, 176.071],
+    ["M9", 284.580, 26.071],
+    ["M9", 284.580, 76.071],
+    ["M9", 284.580, 126.071],
+    ["M9", 284.580, 176.071],
+    ["M9", 295.380, 26.071],
+    ["M9", 295.380, 76.071],
+    ["M9", 295.380, 126.071],
+    ["M9", 295.380, 176.071],
+    ["M9", 306.180, 26.071],
+    ["M9", 306.180, 76.071],
+    ["M9", 306.180, 126.071],
+    ["M9", 306.180, 176.071],
+    ["M9", 316.980, 26.071],
+    ["M9", 316.980, 76.071],
+    ["M9", 316.980, 126.071],
+    ["M9", 316.980, 176.071],
+    ["M9", 327.780, 26.071],
+    ["M9", 327.780, 76.071],
+    ["M9", 327.780, 126.071],
+    ["M9", 327.780, 176.071],
+    ["M9", 338.580, 26.071],
+    ["M9", 338.580, 76.071],
+    ["M9", 338.580, 126.071],
+    ["M9", 338.580, 176.071],
+    ["M9", 349.380, 26.071],
+    ["M9", 349.380, 76.071],
+    ["M9", 349.380, 126.071],
+    ["M9", 349.380, 176.071],
+    ["M9", 360.180, 26.071],
+    ["M9", 360.180, 76.071],
+    ["M9", 360.180, 126.071],
+    ["M9", 360.180, 176.071],
+    ["M9", 370.980, 26.071],
+    ["M9", 370.980, 76.071],
+    ["M9", 370.980, 126.071],
+    ["M9", 370.980, 176.071],
+    ["M9", 381.780, 26.071],
+    ["M9", 381.780, 76.071],
+    ["M9", 381.780, 126.071],
+    ["M9", 381.780, 176.071],
+    ["M9", 392.580, 26.071],
+    ["M9", 392.580, 76.071],
+    ["M9", 392.580, 126.071],
+    ["M9", 392.580, 176.071],
+    ["M9", 403.380, 26.071],
+    ["M9", 403.380, 76.071],
+    ["M9", 403.380, 126.071],
+    ["M9", 403.380, 176.071],
+    ["M9", 414.180, 26.071],
+    ["M9", 414.180, 76.071],
+    ["M9", 414.180, 126.071],
+    ["M9", 414.180, 176.071],
+    ["M9", 424.980, 26.071],
+    ["M9", 424.980, 76.071],
+    ["M9", 424.980, 126.071],
+    ["M9", 424.980, 176.071],
+    ["M9", 435.780, 26.071],
+    ["M9", 435.780, 76.071],
+    ["M9", 435.780, 126.071],
+    ["M9", 435.780, 176.071],
+    ["M9", 446.580, 26.071],
+    ["M9", 446.580, 76.071],
+    ["M9", 446.580, 126.071],
+    ["M9", 446.580, 176.071],
+    ["M9", 457.380, 26.071],
+    ["M9", 457.380, 76.071],
+    ["M9", 457.380, 126.071],
+    ["M9", 457.380, 176.071],
+    ["M9", 468.180, 26.071],
+    ["M9", 468.180, 76.071],
+    ["M9", 468.180, 126.071],
+    ["M9", 468.180, 176.071],
 ]
 sources.VSS = [
-    ["M9", 17.280, 26.071],
-    ["M9", 17.280, 76.071],
-    ["M9", 17.280, 126.071],
-    ["M9", 17.280, 176.071],
-    ["M9", 38.880, 26.071],
-    ["M9", 38.880, 76.071],
-    ["M9", 38.880, 126.071],
-    ["M9", 38.880, 176.071],
-    ["M9", 60.480, 26.071],
-    ["M9", 60.480, 76.071],
-    ["M9", 60.480, 126.071],
-    ["M9", 60.480, 176.071],
-    ["M9", 82.080, 26.071],
-    ["M9", 82.080, 76.071],
-    ["M9", 82.080, 126.071],
-    ["M9", 82.080, 176.071],
-    ["M9", 103.680, 26.071],
-    ["M9", 103.680, 76.071],
-    ["M9", 103.680, 126.071],
-    ["M9", 103.680, 176.071],
-    ["M9", 125.280, 26.071],
-    ["M9", 125.280, 76.071],
-    ["M9", 125.280, 126.071],
-    ["M9", 125.280, 176.071],
-    ["M9", 146.880, 26.071],
-    ["M9", 146.880, 76.071],
-    ["M9", 146.880, 126.071],
-    ["M9", 146.880, 176.071],
-    ["M9", 168.480, 26.071],
-    ["M9", 168.480, 76.071],
-    ["M9", 168.480, 126.071],
-    ["M9", 168.480, 176.071],
-    ["M9", 190.080, 26.071],
-    ["M9", 190.080, 76.071],
-    ["M9", 190.080, 126.071],
-    ["M9", 190.080, 176.071],
-    ["M9", 211.680, 26.071],
-    ["M9", 211.680, 76.071],
-    ["M9", 211.680, 126.071],
-    ["M9", 211.680, 176.071],
-    ["M9", 233.280, 26.071],
-    ["M9", 233.280, 76.071],
-    ["M9", 233.280, 126.071],
-    ["M9", 233.280, 176.071],
-    ["M9", 254.880, 26.071],
-    ["M9", 254.880, 76.071],
-    ["M9", 254.880, 126.071],
-    ["M9", 254.880, 176.071],
-    ["M9", 276.480, 26.071],
-    ["M9", 276.480, 76.071],
-    ["M9", 276.480, 126.071],
-    ["M9", 276.480, 176.071],
-    ["M9", 298.080, 26.071],
-    ["M9", 298.080, 76.071],
-    ["M9", 298.080, 126.071],
-    ["M9", 298.080, 176.071],
-    ["M9", 319.680, 26.071],
-    ["M9", 319.680, 76.071],
-    ["M9", 319.680, 126.071],
-    ["M9", 319.680, 176.071],
-    ["M9", 341.280, 26.071],
-    ["M9", 341.280, 76.071],
-    ["M9", 341.280, 126.071],
-    ["M9", 341.280, 176.071],
-    ["M9", 362.880, 26.071],
-    ["M9", 362.880, 76.071],
-    ["M9", 362.880, 126.071],
-    ["M9", 362.880, 176.071],
-    ["M9", 384.480, 26.071],
-    ["M9", 384.480, 76.071],
-    ["M9", 384.480, 126.071],
-    ["M9", 384.480, 176.071],
-    ["M9", 406.080, 26.071],
-    ["M9", 406.080, 76.071],
-    ["M9", 406.080, 126.071],
-    ["M9", 406.080, 176.071],
-    ["M9", 427.680, 26.071],
-    ["M9", 427.680, 76.071],
-    ["M9", 427.680, 126.071],
-    ["M9", 427.680, 176.071],
-    ["M9", 449.280, 26.071],
-    ["M9", 449.280, 76.071],
-    ["M9", 449.280, 126.071],
-    ["M9", 449.280, 176.071],
-    ["M9", 470.880, 26.071],
-    ["M9", 470.880, 76.071],
-    ["M9", 470.880, 126.071],
-    ["M9", 470.880, 176.071],
+    ["M9", 9.180, 26.071],
+    ["M9", 9.180, 76.071],
+    ["M9", 9.180, 126.071],
+    ["M9", 9.180, 176.071],
+    ["M9", 19.980, 26.071],
+    ["M9", 19.980, 76.071],
+    ["M9", 19.980, 126.071],
+    ["M9", 19.980, 176.071],
+    ["M9", 30.780, 26.071],
+    ["M9", 30.780, 76.071],
+    ["M9", 30.780, 126.071],
+    ["M9", 30.780, 176.071],
+    ["M9", 41.580, 26.071],
+    ["M9", 41.580, 76.071],
+    ["M9", 41.580, 126.071],
+    ["M9", 41.580, 176.071],
+    ["M9", 52.380, 26.071],
+    ["M9", 52.380, 76.071],
+    ["M9", 52.380, 126.071],
+    ["M9", 52.380, 176.071],
+    ["M9", 63.180, 26.071],
+    ["M9", 63.180, 76.071],
+    ["M9", 63.180, 126.071],
+    ["M9", 63.180, 176.071],
+    ["M9", 73.980, 26.071],
+    ["M9", 73.980, 76.071],
+    ["M9", 73.980, 126.071],
+    ["M9", 73.980, 176.071],
+    ["M9", 84.780, 26.071],
+    ["M9", 84.780, 76.071],
+    ["M9", 84.780, 126.071],
+    ["M9", 84.780, 176.071],
+    ["M9", 95.580, 26.071],
+    ["M9", 95.580, 76.071],
+    ["M9", 95.580, 126.071],
+    ["M9", 95.580, 176.071],
+    ["M9", 106.380, 26.071],
+    ["M9", 106.380, 76.071],
+    ["M9", 106.380, 126.071],
+    ["M9", 106.380, 176.071],
+    ["M9", 117.180, 26.071],
+    ["M9", 117.180, 76.071],
+    ["M9", 117.180, 126.071],
+    ["M9", 117.180, 176.071],
+    ["M9", 127.980, 26.071],
+    ["M9", 127.980, 76.071],
+    ["M9", 127.980, 126.071],
+    ["M9", 127.980, 176.071],
+    ["M9", 138.780, 26.071],
+    ["M9", 138.780, 76.071],
+    ["M9", 138.780, 126.071],
+    ["M9", 138.780, 176.071],
+    ["M9", 149.580, 26.071],
+    ["M9", 149.580, 76.071],
+    ["M9", 149.580, 126.071],
+    ["M9", 149.580, 176.071],
+    ["M9", 160.380, 26.071],
+    ["M9", 160.380, 76.071],
+    ["M9", 160.380, 126.071],
+    ["M9", 160.380, 176.071],
+    ["M9", 171.180, 26.071],
+    ["M9", 171.180, 76.071],
+    ["M9", 171.180, 126.071],
+    ["M9", 171.180, 176.071],
+    ["M9", 181.980, 26.071],
+    ["M9", 181.980, 76.071],
+    ["M9", 181.980, 126.071],
+    ["M9", 181.980, 176.071],
+    ["M9", 192.780, 26.071],
+    ["M9", 192.780, 76.071],
+    ["M9", 192.780, 126.071],
+    ["M9", 192.780, 176.071],
+    ["M9", 203.580, 26.071],
+    ["M9", 203.580, 76.071],
+    ["M9", 203.580, 126.071],
+    ["M9", 203.580, 176.071],
+    ["M9", 214.380, 26.071],
+    ["M9", 214.380, 76.071],
+    ["M9", 214.380, 126.071],
+    ["M9", 214.380, 176.071],
+    ["M9", 225.180, 26.071],
+    ["M9", 225.180, 76.071],
+    ["M9", 225.180, 126.071],
+    ["M9", 225.180, 176.071],
+    ["M9", 235.980, 26.071],
+    ["M9", 235.980, 76.071],
+    ["M9", 235.980, 126.071],
+    ["M9", 235.980, 176.071],
+    ["M9", 246.780, 26.071],
+    ["M9", 246.780, 76.071],
+    ["M9", 246.780, 126.071],
+    ["M9", 246.780, 176.071],
+    ["M9", 257.580, 26.071],
+    ["M9", 257.580, 76.071],
+    ["M9", 257.580, 126.071],
+    ["M9", 257.580, 176.071],
+    ["M9", 268.380, 26.071],
+    ["M9", 268.380, 76.071],
+    ["M9", 268.380, 126.071],
+    ["M9", 268.380, 176.071],
+    ["M9", 279.180, 26.071],
+    ["M9", 279.180, 76.071],
+    ["M9", 279.180, 126.071],
+    ["M9", 279.180, 176.071],
+    ["M9", 289.980, 26.071],
+    ["M9", 289.980, 76.071],
+    ["M9", 289.980, 126.071],
+    ["M9", 289.980, 176.071],
+    ["M9", 300.780, 26.071],
+    ["M9", 300.780, 76.071],
+    ["M9", 300.780, 126.071],
+    ["M9", 300.780, 176.071],
+    ["M9", 311.580, 26.071],
+    ["M9", 311.580, 76.071],
+    ["M9", 311.580, 126.071],
+    ["M9", 311.580, 176.071],
+    ["M9", 322.380, 26.071],
+    ["M9", 322.380, 76.071],
+    ["M9", 322.380, 126.071],
+    ["M9", 322.380, 176.071],
+    ["M9", 333.180, 26.071],
+    ["M9", 333.180, 76.071],
+    ["M9", 333.180, 126.071],
+    ["M9", 333.180, 176.071],
+    ["M9", 343.980, 26.071],
+    ["M9", 343.980, 76.071],
+    ["M9", 343.980, 126.071],
+    ["M9", 343.980, 176.071],
+    ["M9", 354.780, 26.071],
+    ["M9", 354.780, 76.071],
+    ["M9", 354.780, 126.071],
+    ["M9", 354.780, 176.071],
+    ["M9", 365.580, 26.071],
+    ["M9", 365.580, 76.071],
+    ["M9", 365.580, 126.071],
+    ["M9", 365.580, 176.071],
+    ["M9", 376.380, 26.071],
+    ["M9", 376.380, 76.071],
+    ["M9", 376.380, 126.071],
+    ["M9", 376.380, 176.071],
+    ["M9", 387.180, 26.071],
+    ["M9", 387.180, 76.071],
+    ["M9", 387.180, 126.071],
+    ["M9", 387.180, 176.071],
+    ["M9", 397.980, 26.071],
+    ["M9", 397.980, 76.071],
+    ["M9", 397.980, 126.071],
+    ["M9", 397.980, 176.071],
+    ["M9", 408.780, 26.071],
+    ["M9", 408.780, 76.071],
+    ["M9", 408.780, 126.071],
+    ["M9", 408.780, 176.071],
+    ["M9", 419.580, 26.071],
+    ["M9", 419.580, 76.071],
+    ["M9", 419.580, 126.071],
+    ["M9", 419.580, 176.071],
+    ["M9", 430.380, 26.071],
+    ["M9", 430.380, 76.071],
+    ["M9", 430.380, 126.071],
+    ["M9", 430.380, 176.071],
+    ["M9", 441.180, 26.071],
+    ["M9", 441.180, 76.071],
+    ["M9", 441.180, 126.071],
+    ["M9", 441.180, 176.071],
+    ["M9", 451.980, 26.071],
+    ["M9", 451.980, 76.071],
+    ["M9", 451.980, 126.071],
+    ["M9", 451.980, 176.071],
+    ["M9", 462.780, 26.071],
+    ["M9", 462.780, 76.071],
+    ["M9", 462.780, 126.071],
+    ["M9", 462.780, 176.071],
+    ["M9", 473.580, 26.071],
+    ["M9", 473.580, 76.071],
+    ["M9", 473.580, 126.071],
+    ["M9", 473.580, 176.071],
 ]
 
 # Crossings: request and acknowledge levels

@@ -56,8 +56,9 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
 # The lane's grid is fed only where the top's M8 straps cross its M5
-# straps (rxsync specification, Power). The layout flow writes these points
-# to build/rxsync_lane/power_sources.txt.
+# straps (rxsync specification, Power). The lists below are generated: the
+# power grid stage writes the points to build/rxsync_lane/power_sources.txt,
+# and make power-sources (flow/power_sources.py) copies them here.
 [power]
 sources.VDD = [
     ["M5", 2.430, 2.700],
