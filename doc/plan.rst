@@ -417,7 +417,34 @@ at the top, 2.5% together. SRAM power is taken as 4 mW for a 256x32 or
 The lane's IR sources are placed only where the top's M8 straps cross its M5
 straps, so that the drop along M5 counts in the lane's 0.5%. The M8 strap
 positions over the lanes are therefore fixed in this plan and used by both
-levels.
+levels: VDD at 2.7 um + k x 10.8 um from the lane's lower edge, VSS 5.4 um
+above each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Joined to
+   * - M5 (lane and band)
+     - 0.216 um
+     - 5.4 um
+     - M2 rails, SRAM M4 bars, M8
+   * - M8 (top)
+     - 2.0 um
+     - 10.8 um
+     - M5 in stacks of four cut rows, M9
+   * - M9 (top, supply pins)
+     - 2.0 um
+     - 10.8 um
+     - M8, the chip's grid every 50 um
+
+M8 and M9 are as wide as the kit allows (2.0 um). The M5-M8 stacks have
+four rows of cuts, because their M6 pad must stay within the kit's widest
+M6 of 640 nm. The grid's vias onto the SRAMs' 96 nm M4 supply bars have a
+72 nm pad with one row of cuts, because the kit forbids a short M4 shape
+whose height is an even multiple of its 24 nm minimum width.
 
 Scan
 ----
