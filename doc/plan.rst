@@ -481,8 +481,10 @@ row on M5.
 Power
 -----
 
-The lane's grid is M1 and M2 rails with M5 straps, and its supply pins are
-its M5 straps. The top's grid adds M8 and M9 straps over the whole die and
+The lane's grid is M1 and M2 rails with M5 straps. Its supply pins are
+windows on those straps, one where each of the top's M8 straps of the same
+net crosses them, as wide as the M8 strap (2.0 um), so that the top joins
+and feeds the lane only there. The top's grid adds M8 and M9 straps over the whole die and
 connects them to the lanes' M5 pins and to the band's rails. The chip's grid
 feeds the block's M9 straps at points 50 um apart along each strap, and these
 are the sign-off sources. Static IR drop is at most 0.5% in a lane and 2.0%

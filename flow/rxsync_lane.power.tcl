@@ -32,6 +32,46 @@ add_pdn_connect -grid sram -layers [list M4 $strap_layer]
 pdngen
 redraw_sram_supply_vias
 
+# Cut the supply pins down to the top's M8 crossings
+#
+# The M5 straps stay whole, but a pin shape is left only where an M8 strap
+# of the same net crosses them, as wide as that strap. The top then joins
+# the lane there alone, and its drop analysis feeds the lane's current in
+# at those windows rather than at the middle of each strap. The drop along
+# M5 from the windows to the cells is the lane's own (0.5%).
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set m5 [[ord::get_db_tech] findLayer $strap_layer]
+set die_top [[[ord::get_db_block] getDieArea] yMax]
+set windows 0
+foreach net {VDD VSS} {
+    set bterm [[ord::get_db_block] findBTerm $net]
+    set first [expr {$top_strap_offset + ($net eq "VDD" ? 0 : $top_strap_pitch / 2)}]
+    set half [expr {round($top_strap_width / 2 * $units)}]
+    foreach bpin [$bterm getBPins] {
+        set straps {}
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] ne $m5} continue
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {![llength $straps]} continue
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus $status
+        foreach strap $straps {
+            lassign $strap x0 y0 x1 y1
+            for {set y $first} {round($y * $units) - $half < $y1} {set y [expr {$y + $top_strap_pitch}]} {
+                set low [expr {max($y0, round($y * $units) - $half)}]
+                set high [expr {min($y1, round($y * $units) + $half)}]
+                if {$high <= $low} continue
+                odb::dbBox_create $bpin $m5 $x0 $low $x1 $high
+                incr windows
+            }
+        }
+    }
+}
+puts "power: $windows supply pin windows at the top's M8 crossings"
+
 # Check every supply pin and net
 set open_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -41,6 +41,7 @@ set strap_offset 1.35
 # The top's M8 straps cross the lanes here, in lane coordinates.
 set top_strap_pitch 10.8
 set top_strap_offset 2.7
+set top_strap_width 2.0
 
 # Routing
 # The lane owns M1 to M5. M1 carries the cells' own pins and the rails, so
