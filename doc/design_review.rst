@@ -67,8 +67,9 @@ plan and the requirements, in which nothing was run.
      - high
      - Two iterations a cycle in SLVT, 16 iterations in 8 cycles, the first
        output sample at phase zero; the latency plan is 23 cycles.
-     - routed timing of the top at SS (+66.8 ps, CORDIC paths); bench
-       ``FIGURE start_latency_cycles`` 13, goal 30
+     - routed timing of the top at SS (+51.9 ps at 3d7248b); bench
+       ``FIGURE start_latency_cycles`` 13, goal 30, and ``make
+       bench-probe``
    * - R6
      - A back-off of 128 needed a sample 1,546 samples behind the writer, more
        than the ring holds, so the stream opened with samples of T2.
@@ -101,8 +102,9 @@ plan and the requirements, in which nothing was run.
      - medium
      - Split of 0.5% in a lane and 2.0% at the top, feed model stated, M8 and
        M9 straps sized for 3 W/mm2.
-     - sign-off ``ir`` of the lane (0.44%); the top's own IR check (VSS
-       2.23%, open)
+     - sign-off ``ir`` of both levels at 3d7248b (runs/final_signoff.rst),
+       with the lane's supply pins cut to windows at the M8 crossings;
+       the top's own IR check
    * - R10
      - The locked cell ceilings are twice the estimates, so they admit 1.5
        times that after synthesis.
@@ -130,4 +132,6 @@ plan and the requirements, in which nothing was run.
      - medium
      - The M8 strap positions over the lanes are fixed in the plan, and the
        lane's IR sources are placed only at those M5 crossings.
-     - sign-off ``ir`` of the lane with those sources (0.44% against 0.5%)
+     - sign-off ``ir`` of the lane with those sources; the lane's supply
+       pins are windows at the same crossings, so the top feeds the lane
+       only there (runs/power_grid.rst)

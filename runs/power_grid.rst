@@ -177,3 +177,10 @@ a different cut area. That variant was not built. The lane's DRC was drawn
 with only one seed besides the default one, and no draw covers every
 window of either level. LVS, routing, grid and the other layout checks of
 the sign-off were not run on these layouts.
+
+Follow-up
+---------
+
+The lane's supply pins were then cut to windows at the top's M8 crossings,
+so that the command feeds each lane there; the top's drop by the command
+passed after that (run record Sign-off at 3d7248b).

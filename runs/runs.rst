@@ -108,3 +108,87 @@ The record of each run is in the file named in the last column.
      - 34,629
      - 4,430
      - routed_signoff.rst
+   * - 8
+     - afbb33d
+     - top
+     - global route, stopped by the stage gate (no crosstalk buffering)
+     - +29.5
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 24,982
+     - 3,529
+     - cell_count.rst
+   * - 9
+     - 8908655
+     - top
+     - routed (flow), scan-enable tree kept, outputs buffered
+     - +65.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 25,248
+     - 3,539
+     - cell_count.rst
+   * - 10
+     - dd50f09
+     - top
+     - routed, GDS, sign-off drc, power, ir (new grid)
+     - +61.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 34,980
+     - 4,390
+     - power_grid.rst
+   * - 11
+     - 88b7d45
+     - lane
+     - routed, three draws for the fit
+     - +34.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 23,792
+     - 3,606
+     - correlation.rst
+   * - 12
+     - 88b7d45
+     - top
+     - routed, three draws for the fit
+     - +51.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 35,349
+     - 4,403
+     - correlation.rst
+   * - 13
+     - 3d7248b
+     - lane
+     - routed, GDS, whole sign-off
+     - +23.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 24,223
+     - 3,644
+     - final_signoff.rst
+   * - 14
+     - 3d7248b
+     - top
+     - routed, GDS, whole sign-off
+     - +51.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 25,189
+     - 3,574
+     - final_signoff.rst
