@@ -72,11 +72,13 @@ kept at its drive for the same reason; ``test_mode`` has no such tree.
 The hold misses are on the paths from the ``rx*_data`` ports into the
 lanes at FF. The flow repaired hold to 10 ps in its session with both
 corners, where the port budgets stand at the slow corner's mean clock
-arrival; sign-off places them at FF's own, about 15 ps apart on these
-paths. The same gap was seen on the lane (10.1 ps against 7.6 ps). The ECO
-stage times in the flow's session too, so it did not see the misses. The
-mend is a hold round in a session of one corner, in the ECO stage; it was
-not made in this round.
+arrival, while sign-off places them at FF's own. The same kind of gap was seen on the lane (10.1 ps against 7.6 ps
+with one corner loaded). The ECO stage times in the flow's session too, so
+it did not see the misses. A trial hold round in a session of FF alone,
+on a branch that did not land, read +10.1 ps at the top as well, so the
+port budget explains only part of the gap, and its cause is not found.
+A trial with the router's repair of constant nets left the top unchanged,
+so ``test_mode`` keeps its slew.
 
 The top's IR drop by the command read VDD 3.22% and VSS 4.47% on the grid
 of runs/power_grid.rst, because the command fed each lane's current at the
