@@ -72,7 +72,8 @@ kept at its drive for the same reason; ``test_mode`` has no such tree.
 The hold misses are on the paths from the ``rx*_data`` ports into the
 lanes at FF. The flow repaired hold to 10 ps in its session with both
 corners, where the port budgets stand at the slow corner's mean clock
-arrival, while sign-off places them at FF's own. The same kind of gap was seen on the lane (10.1 ps against 7.6 ps
+arrival, while sign-off places them at FF's own.
+The same kind of gap was seen on the lane (10.1 ps against 7.6 ps
 with one corner loaded). The ECO stage times in the flow's session too, so
 it did not see the misses. A trial hold round in a session of FF alone,
 on a branch that did not land, read +10.1 ps at the top as well, so the
