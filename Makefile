@@ -18,7 +18,7 @@ TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 CELL_LISTS := $(sort $(wildcard flow/cells/*.txt))
 # Placement seed of another draw of the flow, empty in the main build
 FLOW_SEED ?=
-LAYOUT_COMMON := flow/common.tcl $(PNR_HOOKS) $(wildcard flow/*.layer_rc.tcl) $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
+LAYOUT_COMMON := flow/common.tcl flow/kit_extract.tcl $(PNR_HOOKS) $(wildcard flow/*.layer_rc.tcl) $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
 
 .PHONY: all lane lane-tech lane-synth lane-floorplan lane-power lane-scan lane-global-place \
         lane-stitch lane-place lane-picture lane-cts lane-global-route lane-route lane-eco lane-views lane-abstract \
@@ -334,7 +334,7 @@ rm -rf $(2)/views_again
 $(foreach corner,SS TT FF,$(3) FLOW_STAGE=final FLOW_CORNER=$(corner) FLOW_VIEWS=$(2)/views_again \
   $(PNR_RUN) -log $(2)/views_again/abstract_$(corner).log flow/abstract.tcl > /dev/null &&) true
 $(foreach corner,SS FF,$(3) CHECK_VIEWS=$(HANDOFF) CHECK_CORNER=$(corner) \
-  CHECK_REFERENCE=$(2)/views_again/reference_$(corner).figures \
+  CHECK_REFERENCE=$(2)/views_again/reference_$(corner).figures CHECK_REFERENCE_SPEF=$(2)/final.spef \
   $(PNR_RUN) -log $(2)/views_again/reference_$(corner).log flow/check_views.tcl > /dev/null &&) true
 python3 tests/handoff/check_gds.py --level $(1) --gds $(HANDOFF)/$(1).gds --def $(2)/final.def \
   2>&1 | tee $(HANDOFF)/$(1).check.log

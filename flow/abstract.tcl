@@ -16,11 +16,14 @@ read_db $work/$stage.odb
 # Leave the driving cell out of the arcs, since the top drives each pin itself
 set no_driving_cell 1
 if {$stage ne "place"} { set ::clock_tree_built 1 }
+# The routed layout is timed on the kit's extraction that the ECO stage
+# wrote, read before the constraints and again after them, as sign-off does
+if {$stage eq "final"} { read_spef $work/final.spef }
 read_constraints $sdc_func
 set_wires
 if {$stage eq "final"} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    read_spef $work/final.spef
 } else {
     estimate_parasitics -placement
 }

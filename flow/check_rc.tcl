@@ -100,8 +100,56 @@ foreach net [$block getNets] {
 puts "check_rc: [llength $nets] routed signal nets"
 if {[llength $nets] < 100} { error "check_rc: too few routed signal nets in $work/$stage.odb" }
 
-# Extract with the kit's rules, keeping each net's totals in the database
-extract_parasitics -ext_model_file $extraction_rules
+# Each net's extracted totals from the kit's extraction of the stage
+#
+# The flow writes that SPEF (flow/kit_extract.tcl, OpenRCX with the kit's
+# rules) at the routed stages, and sign-off times on the same extractor.
+# A net's resistance is the sum of its resistors, its capacitance the
+# D_NET total (ground and coupling).
+set spef $work/$stage.spef
+if {![file readable $spef]} { error "check_rc: no kit extraction $spef" }
+proc plain_name {name} { string map {\\ {}} $name }
+set channel [open $spef]
+set names {}
+set extracted {}
+set section ""
+set current ""
+set units_seen 0
+while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ne "*"} {
+        if {$section eq "RES" && $current ne "" && [llength $line] == 4} {
+            dict with extracted $current { set r [expr {$r + [lindex $line 3]}] }
+        }
+        continue
+    }
+    switch -glob -- $line {
+        {\*C_UNIT 1 PF} - {\*R_UNIT 1 OHM} { incr units_seen }
+        {\*D_NET *} {
+            set key [lindex $line 1]
+            set name [plain_name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
+            set current $name
+            dict set extracted $name [dict create r 0.0 c [expr {1000.0 * [lindex $line 2]}]]
+            set section ""
+        }
+        {\*RES} { set section RES }
+        {\*CAP} - {\*CONN} { set section "" }
+        {\*END} { set current ""; set section "" }
+        default {
+            if {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} { dict set names $key $name }
+        }
+    }
+}
+close $channel
+if {$units_seen != 2} { error "check_rc: $spef is not in pF and ohm" }
+if {[dict size $extracted] < 100} { error "check_rc: only [dict size $extracted] nets in $spef" }
+set missing 0
+foreach entry $nets {
+    if {![dict exists $extracted [plain_name [[lindex $entry 0] getName]]]} { incr missing }
+}
+if {$missing} { error "check_rc: $missing routed nets missing in $spef" }
+puts "check_rc: extracted totals of [dict size $extracted] nets from $spef"
+proc net_resistance {net} { dict get $::extracted [plain_name [$net getName]] r }
+proc net_capacitance {net} { dict get $::extracted [plain_name [$net getName]] c }
 set routed_length 0.0
 dict for {layer length} $length_total { set routed_length [expr {$routed_length + $length}] }
 
@@ -113,8 +161,7 @@ if {[info exists ::env(CHECK_NET_TABLE)]} {
     puts $channel "# net resistance_ohm capacitance_ff, then wire um by layer and vias by bottom layer"
     foreach entry $nets {
         lassign $entry net row
-        set line [list [$net getName] [$net getTotalResistance] \
-            [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]]
+        set line [list [$net getName] [net_resistance $net] [net_capacitance $net]]
         dict for {column value} $row { lappend line [string map {"via " via:} $column] $value }
         puts $channel [join $line \t]
     }
@@ -182,8 +229,8 @@ set total_c 0.0
 set fitted_nets {}
 foreach entry $nets {
     lassign $entry net row
-    set resistance [$net getTotalResistance]
-    set capacitance [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]
+    set resistance [net_resistance $net]
+    set capacitance [net_capacitance $net]
     set values [lmap column $columns { lookup_zero $row $column }]
     for {set i 0} {$i < $size} {incr i} {
         set x [lindex $values $i]
@@ -268,8 +315,8 @@ dict for {layer values} $fitted_layers {
     puts [format "check_rc: fit  set_layer_rc -layer %s -resistance %.5e -capacitance %.5e" $layer {*}$values]
 }
 
-# Find the worst setup paths on extracted wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+# Find the worst setup paths on the kit's extraction
+read_spef $spef
 # Path delay is the data arrival at the end, clock network included. Every
 # clock of the constraints rises at 0, so it counts from the launching edge.
 proc data_delay {path_end} {

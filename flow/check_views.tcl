@@ -112,16 +112,18 @@ proc corner_slacks {corner} {
     return $slacks
 }
 
-# Time the routed layout with the source constraints and its own extraction
+# Time the routed layout with the source constraints and the kit's
+# extraction that the ECO stage wrote
 #
 # This is the reference for the handed-off SDC and SPEF, taken in a session
 # with one corner like the check's own. The flow's stage figures come from
 # a session with both corners, whose hold slack differs by up to 6 ps.
 if {[info exists ::env(CHECK_REFERENCE)]} {
     set ::clock_tree_built 1
+    read_spef $::env(CHECK_REFERENCE_SPEF)
     read_mode_constraints
     set_mode func
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    read_spef $::env(CHECK_REFERENCE_SPEF)
     set channel [open $::env(CHECK_REFERENCE) w]
     dict for {key value} [corner_slacks $corner] { puts $channel "$key $value" }
     close $channel

@@ -233,6 +233,34 @@ proc stage_figures {} {
     return $figures
 }
 
+# Parasitics of a routed layout by the kit's extractor
+#
+# flow/kit_extract.tcl extracts the DEF in OpenROAD with the kit's rules
+# and writes the SPEF (model: the index of the rules' process corner); the
+# caller reads it. Sign-off times on the same extractor's SPEF.
+proc kit_extract {def spef {model 0}} {
+    set lefs [list $::tech_lef]
+    foreach flavour {L SL} { lappend lefs $::cell_lef($flavour) }
+    foreach macro [array names ::macro_lef] { lappend lefs $::macro_lef($macro) }
+    foreach block $::blocks { lappend lefs [block_view $block .lef] }
+    set ::env(KIT_LEFS) $lefs
+    set ::env(KIT_DEF) $def
+    set ::env(KIT_SPEF) $spef
+    set ::env(KIT_MODEL) $model
+    set log [file rootname $spef].extract.log
+    file delete -force $spef
+    if {[catch {exec openroad -no_init -no_splash -exit $::flow_dir/kit_extract.tcl > $log 2>@1} message]} {
+        error "kit_extract: OpenROAD stopped on $def (see $log): $message"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![file exists $spef] || ![string match "*kit_extract: wrote*" $text]} {
+        error "kit_extract: no SPEF from $def (see $log)"
+    }
+    puts "kit_extract: $spef from $def"
+}
+
 # Save a stage: database, DEF, timing report and figures
 #
 # Figures that only the stage knows (overflow, router markers) come in as
@@ -240,9 +268,10 @@ proc stage_figures {} {
 proc save_stage {stage {placed 0} {extra {}}} {
     write_db $::work/$stage.odb
     write_def $::work/$stage.def
-    # Extraction drops the router's patches, so it follows the writes.
+    # A routed stage is timed on the kit's extraction of its DEF
     if {$placed eq "extract"} {
-        extract_parasitics -ext_model_file $::extraction_rules -for_timing
+        kit_extract $::work/$stage.def $::work/$stage.spef
+        read_spef $::work/$stage.spef
     } elseif {$placed} {
         estimate_parasitics -placement
     }

@@ -4,14 +4,17 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage_scenes route
 set ::clock_tree_built 1
+
+# Time the routed layout on the kit's extraction, which the route stage
+# wrote, as sign-off does: the parasitics first, so that the port budgets'
+# reference arrivals count them, and again after the constraints
+read_spef $work/route.spef
 read_mode_constraints
 set_wires
+read_spef $work/route.spef
 set_barred_cells
 lassign [split $signal_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
-
-# Time the routed layout on extracted wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
 set setup_before [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_before [expr {1e12 * [sta::worst_slack_cmd min]}]
 puts [format "eco: routed layout, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -27,22 +30,32 @@ set masters_before [cell_masters]
 # Repair only where an end misses
 #
 # Setup is repaired to zero slack and hold to the flow's hold margin, on
-# the ends that miss it. The round keeps unchanged cells in place, and
-# routes again only the nets whose pins changed.
-if {$setup_before < 0 || $hold_before < 0} {
-    puts "eco: repairing the missed ends"
+# the ends that miss it. Each round keeps unchanged cells in place, routes
+# again only the nets whose pins changed, and times the result on the
+# kit's extraction of the new layout. The stage stops after three rounds.
+set rounds 0
+set setup_now $setup_before
+set hold_now $hold_before
+while {($setup_now < 0 || $hold_now < 0) && $rounds < 3} {
+    incr rounds
+    puts [format "eco: round %d, repairing the missed ends (setup %.1f ps, hold %.1f ps)" $rounds $setup_now $hold_now]
     remove_fillers
     global_route -start_incremental
-    if {$setup_before < 0} { repair_timing -setup -setup_margin 0 }
-    if {$hold_before < 0} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only }
+    if {$setup_now < 0} { repair_timing -setup -setup_margin 0 }
+    if {$hold_now < 0} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $work/eco.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     filler_placement [cell_list fill.txt]
     global_connect
     check_placement -verbose
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
-} else {
+    write_def $work/eco_round.def
+    kit_extract $work/eco_round.def $work/eco_round.spef
+    read_spef $work/eco_round.spef
+    set setup_now [expr {1e12 * [sta::worst_slack_cmd max]}]
+    set hold_now [expr {1e12 * [sta::worst_slack_cmd min]}]
+}
+if {$rounds == 0} {
     puts "eco: every end meets setup and hold, nothing to change"
 }
 
@@ -64,8 +77,8 @@ dict for {name master} $masters_before {
 set setup_after [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_after [expr {1e12 * [sta::worst_slack_cmd min]}]
 set channel [open $work/eco.rpt w]
-puts $channel [format "%s ECO: setup %.1f ps to %.1f ps, hold %.1f ps to %.1f ps" \
-    $level $setup_before $setup_after $hold_before $hold_after]
+puts $channel [format "%s ECO: setup %.1f ps to %.1f ps, hold %.1f ps to %.1f ps, %d round(s), on the kit's extraction" \
+    $level $setup_before $setup_after $hold_before $hold_after $rounds]
 puts $channel "added [llength $added], resized [llength $resized], removed [llength $removed]"
 foreach {kind entries} [list added $added resized $resized removed $removed] {
     foreach entry $entries { puts $channel "$kind $entry" }
@@ -84,6 +97,5 @@ puts "eco: $markers router markers, $wiring_faults wiring faults, $antenna_fault
 save_stage final extract [dict create router_markers $markers wiring_faults $wiring_faults \
     eco_added [llength $added] eco_resized [llength $resized] eco_removed [llength $removed]]
 write_verilog -remove_cells [concat [cell_list tap.txt] [cell_list fill.txt]] $work/final.v
-write_spef $work/final.spef
 write_sdc $work/final.sdc
 if {$markers || $wiring_faults} { error "eco: $markers router markers and $wiring_faults wiring faults" }

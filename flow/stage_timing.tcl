@@ -8,18 +8,21 @@ if {[info exists ::env(CHECK_PINS)]} { set pins $::env(CHECK_PINS) }
 
 # Load the stage as the flow times it: ideal clocks and placement
 # estimates up to placement, then the built tree, with estimates from the
-# placement after the tree, from the routes at global route, and extraction
-# once routed
+# placement after the tree, from the routes at global route, and the kit's
+# extraction once routed
 if {![file readable $work/$stage.odb]} { error "stage_timing: no database $work/$stage.odb" }
 load_stage_scenes $stage
 set ::clock_tree_built [expr {$stage ne "place"}]
+# The routed layout is timed on the kit's extraction that the ECO stage
+# wrote, read before the constraints and again after them
+if {$stage eq "final"} { read_spef $work/final.spef }
 read_mode_constraints
 set_wires
 switch $stage {
     place -
     cts { estimate_parasitics -placement }
     global_route { estimate_parasitics -global_routing }
-    final { extract_parasitics -ext_model_file $extraction_rules -for_timing }
+    final { read_spef $work/final.spef }
     default { error "stage_timing: no timing set-up for stage $stage" }
 }
 

@@ -14,6 +14,9 @@ foreach block $blocks { read_liberty [block_view $block _ss.lib] }
 read_db $work/final.odb
 foreach mode {func shift} { set_mode $mode }
 set ::clock_tree_built 1
+# The kit's extraction that the ECO stage wrote, ahead of the constraints,
+# so that the port budgets' reference arrivals count it
+read_spef $work/final.spef
 read_mode_constraints
 set_wires
 
@@ -29,7 +32,8 @@ foreach mode {func shift} {
 write_verilog -include_pwr_gnd $views/${level}_pg.v
 puts "views: wrote $views/${level}_pg.v"
 
-# Extract once for each model of the kit's extraction rules
+# Extract once for each model of the kit's extraction rules, by the kit's
+# extractor (flow/kit_extract.tcl)
 #
 # The rules file holds one model per process corner. ASAP7's holds one, so
 # a single SPEF serves the SS, TT and FF timing views.
@@ -38,9 +42,7 @@ set models [regexp -all -line {^DensityModel\s+\d+} [read $channel]]
 close $channel
 if {$models < 1} { error "views: no model in $extraction_rules" }
 for {set index 0} {$index < $models} {incr index} {
-    define_process_corner -ext_model_index $index rc$index
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $views/${level}_rc$index.spef
+    kit_extract $work/final.def $views/${level}_rc$index.spef $index
     puts "views: wrote $views/${level}_rc$index.spef"
 }
 puts "views: $models extraction model(s) in $extraction_rules"
