@@ -7,6 +7,15 @@ read_constraints $sdc_func
 set_wires
 set_barred_cells
 
+# Keep timing-driven placement from rebuffering the constant test
+# controls: it put chains of HB1xp67 and inverter pairs on the top's
+# scan_en and test_mode. The scan stitch builds their trees.
+set block [ord::get_db_block]
+foreach control $constant_controls {
+    set bterm [$block findBTerm $control]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 1 }
+}
+
 # Spread the cells around the fixed SRAMs, timing-driven
 #
 # FLOW_SEED draws another placement of the same netlist. The layer RC fit

@@ -67,6 +67,14 @@ set scan_chains {
 set scan_enable_fanout 16
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
+# The constant test controls that get a buffer tree of their own, and the
+# largest span (width plus height, in um) of the loads of one buffer. The
+# span splits the few loads of test_mode, spread over the level, between
+# buffers: a chain of HB1xp67 across the top gave 0.48 ns at SS.
+set constant_controls {scan_en test_mode}
+set control_tree_span 120
+# Longest wire, in um, between two buffers of such a tree above its leaves
+set control_repeater_distance 100
 
 # Clock tree and repair, in ps
 # Port paths need their registers within 30 ps of the mean arrival, so the

@@ -1,4 +1,4 @@
-# Scan chain stitch and scan enable tree
+# Scan chain stitch and the trees of the constant test controls
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -212,93 +212,207 @@ foreach chain [lsort -integer [dict keys $members_of]] {
 }
 if {$chain_total != [llength $all_scan]} { error "scan: $chain_total of [llength $all_scan] flops on chains" }
 
-# Build the scan enable tree
+# Build the trees of the constant test controls
 #
-# Split the loads by location, halving the longer side, until each group
-# fits one buffer, then do the same with the buffers, up to the port.
-proc split_groups {loads limit} {
-    if {[llength $loads] <= $limit} { return [list $loads] }
+# scan_en and test_mode are held by case analysis in both modes, so repair
+# never sees their slew: each gets a tree of its own here, kept from
+# repair. Loads are split by location, halving the longer side, until each
+# group fits one buffer by fanout and span; the buffers are grouped the
+# same way up to the port. A level that groups nothing ends the tree with
+# one root buffer.
+proc split_groups {loads limit span} {
     set xs [lmap load $loads { lindex $load 1 }]
     set ys [lmap load $loads { lindex $load 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= 1 || ([llength $loads] <= $limit && $dx + $dy <= $span)} { return [list $loads] }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_groups [lrange $sorted $half end] $limit]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_groups [lrange $sorted $half end] $limit $span]
 }
 
-set enable_net [port_net scan_en]
-set buffer_master [$db findMaster $scan_enable_buffer]
-set trunk_master [$db findMaster $scan_enable_trunk_buffer]
-
-# Take out buffers that repair put on scan_en during global placement
+# Take out buffers and inverter pairs that repair or timing-driven
+# placement put on a control's net. Global placement's rebuffering put
+# chains of HB1xp67 and inverter pairs under the top's scan_en and
+# test_mode, which sign-off read at 0.48 ns of slew at SS.
 proc collapse_buffers {root net} {
     set removed 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        set pair ""
+        if {[regexp {^INV} $master]} {
+            # An inverter counts only with a second one behind it alone
+            set middle [[$inst findITerm Y] getNet]
+            set sinks [lmap other [$middle getITerms] { if {[$other isOutputSignal]} continue; set other }]
+            if {[llength $sinks] == 1 && [regexp {^INV} [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+                set pair [[lindex $sinks 0] getInst]
+            }
+        }
+        if {![regexp {^(BUF|HB)} $master] && $pair eq ""} {
             if {$net ne $root} {
                 $iterm disconnect
                 $iterm connect $root
             }
             continue
         }
-        set output [[$inst findITerm Y] getNet]
-        incr removed [collapse_buffers $root $output]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
+        if {$pair ne ""} {
+            set middle [[$inst findITerm Y] getNet]
+            set output [[$pair findITerm Y] getNet]
+            incr removed [collapse_buffers $root $output]
+            odb::dbInst_destroy $pair
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $middle
+            odb::dbNet_destroy $output
+            incr removed 2
+        } else {
+            set output [[$inst findITerm Y] getNet]
+            incr removed [collapse_buffers $root $output]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
     }
     return $removed
 }
-puts "scan: [collapse_buffers $enable_net $enable_net] buffers taken off scan_en"
-set loads {}
-foreach iterm [$enable_net getITerms] {
-    lassign [centre [$iterm getInst]] x y
-    lappend loads [list $iterm $x $y]
-}
-set level_number 0
-set tree_buffers {}
-while {[llength $loads] > $scan_enable_fanout} {
-    incr level_number
-    set next_loads {}
-    set index 0
-    foreach group [split_groups $loads $scan_enable_fanout] {
-        set name "scan_en_l${level_number}_$index"
-        set master [expr {$level_number == 1 ? $buffer_master : $trunk_master}]
-        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-        set net [odb::dbNet_create $block $name]
-        set x 0
-        set y 0
-        foreach load $group {
-            lassign $load iterm load_x load_y
-            $iterm disconnect
-            $iterm connect $net
-            incr x $load_x
-            incr y $load_y
-        }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        [$buffer findITerm Y] connect $net
-        [$buffer findITerm A] connect $enable_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend tree_buffers $buffer
-        lappend next_loads [list [$buffer findITerm A] $x $y]
-        incr index
+
+proc build_control_tree {port fanout span_um leaf_master trunk_master} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set span [expr {int($span_um * $units)}]
+    set root [port_net $port]
+    $root setDoNotTouch 0
+    puts "scan: [collapse_buffers $root $root] buffers taken off $port"
+    set loads {}
+    foreach iterm [$root getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend loads [list $iterm $x $y]
     }
-    puts "scan: scan_en level $level_number, [llength $next_loads] buffers"
-    set loads $next_loads
+    set level_number 0
+    set tree_buffers {}
+    set tree_nets {}
+    set first_trunk 0
+    while {[llength $loads] > 1} {
+        incr level_number
+        set groups [split_groups $loads $fanout $span]
+        if {$level_number > 1 && [llength $groups] == [llength $loads]} {
+            set groups [list $loads]
+        }
+        if {$level_number == 1 && [llength $groups] == 1 && [llength $loads] <= $fanout} {
+            # Few and near loads: the port's own buffer drives them
+            break
+        }
+        set next_loads {}
+        set index 0
+        foreach group $groups {
+            set name "${port}_l${level_number}_$index"
+            set master [expr {$level_number == 1 ? $leaf_master : $trunk_master}]
+            set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+            set net [odb::dbNet_create $block $name]
+            set x 0
+            set y 0
+            foreach load $group {
+                lassign $load iterm load_x load_y
+                $iterm disconnect
+                $iterm connect $net
+                incr x $load_x
+                incr y $load_y
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            [$buffer findITerm Y] connect $net
+            [$buffer findITerm A] connect $root
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend tree_buffers $buffer
+            lappend tree_nets $net
+            lappend next_loads [list [$buffer findITerm A] $x $y]
+            incr index
+        }
+        puts "scan: $port level $level_number, [llength $next_loads] buffers"
+        if {$level_number == 1} { set first_trunk [llength $next_loads] }
+        set loads $next_loads
+    }
+    # Repeaters on the long wires above the leaves
+    #
+    # A trunk net that spans the level gave 0.48 ns of slew at the far
+    # buffer's input at SS, with one BUFx12f driving six buffers across the
+    # top. Each load of a trunk net, and the root on the port's net, that
+    # lies farther than the repeater distance from its driver gets a chain
+    # of trunk buffers along the way, one every repeater distance.
+    set reach [expr {int($::control_repeater_distance * $units)}]
+    set repeaters 0
+    set trunk_nets [lrange $tree_nets $first_trunk end]
+    set drives {}
+    foreach net $trunk_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drives [list $net [centre [$iterm getInst]]] }
+        }
+    }
+    if {[llength $tree_buffers]} {
+        set bterm [$block findBTerm $port]
+        set box [$bterm getBBox]
+        lappend drives [list $root [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    foreach drive $drives {
+        lassign $drive net from
+        lassign $from from_x from_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [centre [$iterm getInst]] to_x to_y
+            set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+            set count [expr {int(ceil(double($distance) / $reach)) - 1}]
+            if {$count < 1} continue
+            $iterm disconnect
+            set previous $net
+            for {set step 1} {$step <= $count} {incr step} {
+                set name "[$net getName]_r${repeaters}_$step"
+                set repeater [odb::dbInst_create $block $trunk_master "${name}_buffer"]
+                set next [odb::dbNet_create $block $name]
+                [$repeater findITerm A] connect $previous
+                [$repeater findITerm Y] connect $next
+                set share [expr {double($step) / ($count + 1)}]
+                $repeater setLocation [expr {int($from_x + $share * ($to_x - $from_x))}] \
+                    [expr {int($from_y + $share * ($to_y - $from_y))}]
+                $repeater setPlacementStatus PLACED
+                lappend tree_buffers $repeater
+                lappend tree_nets $next
+                set previous $next
+            }
+            $iterm connect $previous
+            incr repeaters
+        }
+    }
+    puts "scan: $port, [llength $tree_buffers] buffers, $repeaters chains of repeaters"
+
+    # Each buffer kept at its drive, since repair sized such buffers down to
+    # HB1xp67 (0.5 ns edges at sign-off), and rebuffering kept off the
+    # tree's nets, the port's net included once it reaches the root alone
+    foreach buffer $tree_buffers { $buffer setDoNotTouch 1 }
+    foreach net $tree_nets { $net setDoNotTouch 1 }
+    if {[llength $tree_buffers]} { $root setDoNotTouch 1 }
+    # The buffers above the leaves, repeaters included
+    return [lrange $tree_buffers $first_trunk end]
 }
 
-# Keep the tree's buffers at their drive
+set trunk_buffers {}
+foreach control $constant_controls {
+    lappend trunk_buffers {*}[build_control_tree $control $scan_enable_fanout $control_tree_span \
+        [$db findMaster $scan_enable_buffer] [$db findMaster $scan_enable_trunk_buffer]]
+}
+
+# Hold the trunks where they were drawn
 #
-# scan_en is constant in both modes by case analysis, so later repairs see
-# no slew on the tree, and they sized its buffers down to HB1xp67 (0.5 ns
-# edges at sign-off).
-foreach buffer $tree_buffers { $buffer setDoNotTouch 1 }
+# Placement pulls a chain of repeaters together at its ends: on the top,
+# the test_mode root went 100 um to the port and left one wire of 491 um
+# (1.06 ns at sign-off). The layout is legalized here, and the buffers
+# above the leaves stay fixed from then on; the leaves follow their loads.
+detailed_placement
+foreach buffer $trunk_buffers { $buffer setPlacementStatus FIRM }
+puts "scan: [llength $trunk_buffers] trunk buffers fixed"
 
 global_connect
 save_stage stitch 1
