@@ -164,6 +164,13 @@ foreach inst [$block getInsts] {
         dict set unrouted [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
     }
 }
+# Nor has a port whose net reaches no cell (the lane's test_mode, which
+# only the top uses): the kit's extractor writes no such net
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]]} continue
+    dict set unrouted [string map {\\ {}} [$bterm getName]] 1
+}
 tee -variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "check_views: no count in the annotation report:\n$annotation"
