@@ -207,11 +207,11 @@ FLAT_ENV = $(TOP_RC_ENV) CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_TOP_SPEF=$(
 
 .PHONY: check-flat flat-bad
 
-check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(LANE)/final.v $(LANE)/final.spef flow/check_flat.tcl
+check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TOP_DIR)/views/rxsync.func.sdc $(LANE)/final.v $(LANE)/final.spef flow/check_flat.tcl
 	@mkdir -p $(FLAT_CHECK)
 	$(FLAT_ENV) $(PNR_RUN) flow/check_flat.tcl 2>&1 | tee $(FLAT_CHECK)/check.log
 
-flat-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(LANE)/final.v $(LANE)/final.spef flow/check_flat.tcl
+flat-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TOP_DIR)/views/rxsync.func.sdc $(LANE)/final.v $(LANE)/final.spef flow/check_flat.tcl
 	@mkdir -p $(FLAT_CHECK)/bad
 	awk '/^\*D_NET/ { net = 1; port = 0; count = 0 } \
 	     net { block[++count] = $$0 } !net { print } \

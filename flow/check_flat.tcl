@@ -12,15 +12,17 @@ set top_spef [setting CHECK_TOP_SPEF $work/final.spef]
 set lane_netlist [setting CHECK_LANE_NETLIST $lane_work/final.v]
 set lane_spef [setting CHECK_LANE_SPEF $lane_work/final.spef]
 set top_figures [setting CHECK_TOP_FIGURES $work/final.figures]
+set top_sdc [setting CHECK_TOP_SDC $work/views/$level.func.sdc]
 set lane_figures [setting CHECK_LANE_FIGURES $lane_work/final.figures]
 set corners {SS FF}
 set path_count 5
 
-foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef] {
+foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef $top_sdc] {
     if {![file readable $file]} { error "check_flat: cannot read $file" }
 }
 puts "check_flat: top $top_netlist, $top_spef"
 puts "check_flat: lanes $lane_netlist, $lane_spef"
+puts "check_flat: constraints $top_sdc"
 
 # Read cells and SRAMs at both corners, and each level's netlist
 #
@@ -46,11 +48,21 @@ if {[llength $lanes] != 4} { error "check_flat: [llength $lanes] lane copies in 
 puts "check_flat: lane copies [join [lsort $lanes] {, }]"
 
 # Constrain and annotate
+#
+# The constraints are the top's functional ones as handed off, with each
+# port budget resolved on the routed top: the source SDC would take its
+# reference register from the mean clock arrival over every register of
+# the flat netlist, the lanes' included, and so time the top's ports
+# against another budget than the top was built and signed off to (a
+# lane flop 52 ps earlier than the top's own reference, at FF). The SPEF
+# is read for each corner on its own.
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_constraints $top_sdc
 set_propagated_clock [all_clocks]
-read_spef $top_spef
-foreach lane $lanes { read_spef -path $lane $lane_spef }
+foreach corner $corners {
+    read_spef -corner $corner $top_spef
+    foreach lane $lanes { read_spef -corner $corner -path $lane $lane_spef }
+}
 
 # Count drivers with loads that no SPEF annotates
 #

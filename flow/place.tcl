@@ -65,6 +65,36 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $output_buffers outputs driven by blocks buffered"
 
+# Give an output its own buffer where its net also feeds logic
+#
+# Sign-off wants a buffer or a register alone behind every port. A chain's
+# last flop can also feed logic of its own (the lane's scan_out[3] after
+# the seeds of global placement moved, with an INVxp67 on the same QN),
+# so such a port is split off its net behind a buffer beside it.
+set shared_outputs 0
+set port_master [[ord::get_db] findMaster $port_buffer]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set sinks [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {![llength $sinks] && [llength [$net getBTerms]] == 1} continue
+    set name "port_buffer_[string map {[ _ ] _} [$bterm getName]]"
+    set buffer [odb::dbInst_create $block $port_master $name]
+    set port_net [odb::dbNet_create $block "${name}_net"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
+    incr shared_outputs
+}
+if {$shared_outputs} { global_connect }
+puts "place: $shared_outputs outputs that share their net with logic buffered"
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
