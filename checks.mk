@@ -443,9 +443,9 @@ ir-bad: $(TOP_DIR)/final.odb $(TOP_DIR)/power_sources.txt $(IR_LANE_REPORT) flow
 ECO_CHECK = $(BUILD)/eco
 .PHONY: eco-repair
 
-eco-repair: $(LANE)/route.odb flow/eco.tcl
+eco-repair: $(LANE)/route.odb flow/eco.tcl flow/kit_extract.tcl
 	@mkdir -p $(ECO_CHECK)
-	cp $(LANE)/route.odb $(LANE)/route.figures $(ECO_CHECK)/
+	cp $(LANE)/route.odb $(LANE)/route.figures $(LANE)/route.spef $(ECO_CHECK)/
 	sed 's/-period 909 /-period 880 /' constraints/rxsync_lane.func.sdc > $(ECO_CHECK)/tight.sdc
 	@grep -q -- '-period 880 ' $(ECO_CHECK)/tight.sdc || { echo "eco-repair: FAIL, no core clock to tighten"; exit 1; }
 	@echo "eco-repair: ECO of the routed lane against a core clock of 880 ps"

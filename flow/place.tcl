@@ -81,7 +81,11 @@ foreach bterm [$block getBTerms] {
     if {![llength $sinks] && [llength [$net getBTerms]] == 1} continue
     set name "port_buffer_[string map {[ _ ] _} [$bterm getName]]"
     set buffer [odb::dbInst_create $block $port_master $name]
-    set port_net [odb::dbNet_create $block "${name}_net"]
+    # The port keeps a net of its own name: a net named like a port but
+    # not on it is written to Verilog and SPEF in two spellings
+    set port_name [$net getName]
+    $net rename "${name}_net"
+    set port_net [odb::dbNet_create $block $port_name]
     $bterm disconnect
     $bterm connect $port_net
     [$buffer findITerm A] connect $net
