@@ -116,9 +116,17 @@ The values are those of the lane and the top.
      - 2 on ``clk_core``, 1 on ``pclk`` led by the ``clk_sample`` flops
    * - ``scan_enable_fanout``, ``scan_enable_buffer``,
        ``scan_enable_trunk_buffer``
-     - scan-enable tree
+     - trees of the constant test controls: leaf fanout, leaf and trunk
+       buffers
      - 16, BUFx4, BUFx12f
      - 24, BUFx6f, BUFx12f
+   * - ``constant_controls``, ``control_tree_span``,
+       ``control_repeater_distance``
+     - ports that get such a tree (constant by case analysis in both
+       modes, so no repair sees their slew), the largest span of one
+       buffer's loads, and the longest wire between trunk buffers, um
+     - ``scan_en test_mode``, 120, 100
+     - ``scan_en test_mode``, 120, 100
    * - ``clock_max_skew``, ``clock_max_slew``
      - clock tree bounds, ps
      - 30, 45
@@ -304,6 +312,8 @@ except where listed.
    * - detailed route
      - the router's own check gives no count, or reports any marker or
        wiring fault (the database is saved first, so you can look at it)
+   * - kit extraction (route, ECO, hand-off views)
+     - OpenROAD stops on the DEF, or writes no SPEF
    * - GDS
      - a cell other than the SRAMs, whose kit views have no layout, has no
        layout
@@ -443,6 +453,17 @@ are the reset synchronizers, which the specification keeps out of scan.
 Layer RC
 --------
 
+Routed layouts are timed on the kit's extractor. ``flow/kit_extract.tcl``
+runs OpenRCX in OpenROAD on the stage's DEF, with the kit's rules and via
+resistances, and the layout session reads the SPEF before and after the
+constraints, as sign-off does (the port budgets' reference register is
+chosen when the constraints are read). The layout tool's own extraction
+splits wires into 50-ohm pieces and read up to 11 ps less wire delay on a
+long clock net of the top than OpenRCX, which hid hold misses into the
+lanes (run record: Hold into the lanes, slew on the test controls, and
+layer RC on the kit's extraction). Keep this for a new block: judge every
+routed figure on the extractor that sign-off uses.
+
 Before routing, the flow estimates wire resistance and capacitance from
 ``set_layer_rc`` values: first the kit-derived ``rc.tcl``, then, where it
 exists, ``flow/LEVEL.layer_rc.tcl`` fitted to the level's own routes. The
@@ -453,25 +474,30 @@ within 5%. ``flow/check_rc.tcl`` measures both.
 Fit your own block's values once it routes cleanly:
 
 1. Route the level to ``final.odb`` with the kit-derived values.
-2. Run ``make -f checks.mk fit-layer-rc``. For each level it extracts the
-   routed design with the kit's rules, and fits each layer's R and C per
+2. Run ``make -f checks.mk fit-layer-rc``. It routes three seeded draws
+   of the flow (seeds 2, 3 and 4, each in ``build/draws/``), reads each
+   draw's kit extraction (OpenRCX), and fits each layer's R and C per
    micron, and each cut's R, by least squares over every routed signal
-   net's extracted totals against its wire length by layer and its vias.
-   It writes the result to ``flow/LEVEL.layer_rc.tcl``, marked as
-   generated. Add your levels to the target's list first.
-3. Commit the file with the commit and run that it came from.
-4. Route again and run ``make -f checks.mk lane-check-rc`` (or the top's),
-   which judges the estimate of the new route against its own extraction.
+   net's extracted totals (the sum of its resistors and its D_NET
+   capacitance) against its wire length by layer and its vias. It
+   rewrites ``flow/LEVEL.layer_rc.tcl``, marked as generated, when a
+   layer moves by more than 5% from the file; otherwise the file stays.
+   Add your levels to the target's list first.
+3. Run the target again until the files stay (the draws are routed with
+   the file in force, so a new file changes them); rxsync took two rounds.
+   Commit the files with the commit and run that they came from.
+4. Route the main build and run ``make -f checks.mk lane-check-rc`` (or
+   the top's), which judges the estimate on that route, which the fit has
+   never seen, against its kit extraction.
 
 The fit needs at least 100 routed signal nets, and it only judges and
-writes layers that carry at least 1% of the signal wire. A thinner layer
-gives no fit worth keeping and moves no path. Extraction keeps no layer of
-each net's pieces, so the per-layer values are a fit and not a
-measurement. Fit on the route that you will hand off, and confirm on a
-second route of the same level: a layer whose fit moves by more than the
-8% between two routes has too little wire, or wire whose neighbours
-change from route to route, and the record of the routed sign-off (Routed
-layouts and their sign-off) shows this for the top's M6.
+writes layers that carry at least 1% of the signal wire (and 20,000 um
+over the draws). A thinner layer gives no fit worth keeping and moves no
+path. Extraction keeps no layer of each net's pieces, so the per-layer
+values are a fit and not a measurement, and a single route's own fit
+spreads: on rxsync's top, the draws read M5 at 0.1129 to 0.1199 fF/um
+and the main route 0.1245: the main route misses the 8% target on M5,
+while each draw's M5 lies within 4% of the fitted 0.1158.
 
 These layers keep the kit-derived values:
 
@@ -514,6 +540,10 @@ take the slack below zero.
      - 0 ps
      - 10 ps, missed ends only
      -
+   * - ECO
+     - 0 ps, only when an end misses on the kit's extraction
+     - 10 ps, only when an end misses on the kit's extraction
+     - after three rounds, each re-extracted
 
 The routed target is that each level's worst setup slack at SS lies within
 25 ps of its post-CTS figure. ``make lane-check-targets`` and ``make
@@ -536,8 +566,9 @@ Derive your own margins from your block's runs as follows:
 * Repair only ends that miss the hold margin. Padding every end near it
   took hundreds of buffers on the shift paths of rxsync.
 
-The run of ``make handoff`` at 2efc33f gave these stage figures (ps, SS
-setup and FF hold, functional mode):
+The main build of run 19 (the release layouts) gave these stage figures
+(ps, SS setup and FF hold, functional mode; routed figures on the kit's
+extraction):
 
 .. list-table::
    :header-rows: 1
@@ -549,24 +580,25 @@ setup and FF hold, functional mode):
      - Hold FF, post-CTS
      - Hold FF, routed
    * - lane
-     - +12.4
-     - +23.7
-     - +19.6
-     - +9.5
-     - +10.1
-   * - top
-     - +63.1
-     - +89.8
-     - +66.8
+     - +10.3
+     - +23.2
+     - +28.2
+     - +10.0
      - +9.4
-     - +10.1
+   * - top
+     - +32.2
+     - +46.1
+     - +18.7
+     - +9.7
+     - +2.1
 
-Setup rose by 11 and 27 ps from the tree to global route, and fell by 4
-and 23 ps from global route to routing, so global route never came near
-its 25 ps stop in this run. The routed-to-post-CTS distance was 7.2 ps for the
-lane and 3.7 ps for the top. The movement from route to route of the same
-level, and the sign-off readings, are in the correlation record and the
-record of the routed sign-off.
+Over the main build and three seeded draws, setup at SS moved from the
+tree to the routed layout by +3.0 to +17.9 ps on the lane and by -13.5 to
++6.3 ps on the top, and hold at FF fell by up to 7.6 ps from the tree's
+repaired 10 ps: the 10 ps hold margin covers the largest fall seen, and
+the ECO stage, on the kit's extraction, repairs any end that would still
+miss. The full table, with the sign-off readings, is in the correlation
+record.
 
 Hand-off views
 --------------

@@ -193,7 +193,7 @@ Each clock enters the macro with a tree that balances the lanes' registers
 with the top's. The Liberty views give each clock pin's insertion delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
 must allow for at the demodulator and front-end registers. At zero input
-slew, the run at 2efc33f gave:
+slew, the top's Liberty views of the release layouts (run 19) give:
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +202,14 @@ slew, the run at 2efc33f gave:
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk_core``
-     - 356 to 419
-     - 220 to 256
+     - 354 to 425
+     - 216 to 276
    * - ``clk_sample``
-     - 323 to 366
-     - 197 to 222
+     - 319 to 359
+     - 196 to 230
    * - ``pclk``
-     - 55 to 66
-     - 38 to 43
+     - 45 to 61
+     - 29 to 38
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. Read the budgets in the table below
@@ -289,7 +289,8 @@ controlled from the pins during test. The reset synchronizers are the only
 flops without scan.
 
 The scan flops have an inverting output, so each chain inverts at every
-flop. Chain lengths below are those of the run at 2efc33f.
+flop. Chain lengths below are those of the run at 2efc33f, and the release
+layouts (run 19) have the same.
 
 .. list-table::
    :header-rows: 1

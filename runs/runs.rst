@@ -192,3 +192,87 @@ The record of each run is in the file named in the last column.
      - 25,189
      - 3,574
      - final_signoff.rst
+   * - 15
+     - b24833c, with a first test_mode tree (not committed)
+     - top
+     - routed, --only slack,electrical
+     - +49.7
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - -
+     - -
+     - extraction_and_controls.rst
+   * - 16
+     - as 15, with repeaters on the trees (not committed)
+     - top
+     - routed, --only slack,electrical
+     - +38.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - -
+     - -
+     - extraction_and_controls.rst
+   * - 17
+     - d1e449f
+     - top
+     - routed, --only slack,electrical
+     - +49.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - -
+     - -
+     - extraction_and_controls.rst
+   * - 18
+     - 35b4830
+     - lane
+     - routed, check_rc
+     - +31.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 24,114
+     - 3,639
+     - extraction_and_controls.rst
+   * - 18
+     - 35b4830
+     - top
+     - routed, check_rc
+     - +61.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 25,263
+     - 3,593
+     - extraction_and_controls.rst
+   * - 19
+     - 29265b3
+     - lane
+     - routed, GDS, whole sign-off
+     - +28.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 24,148
+     - 3,642
+     - release_1.0.rst
+   * - 19
+     - 29265b3
+     - top
+     - routed, GDS, whole sign-off
+     - +18.7
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 25,396
+     - 3,568
+     - release_1.0.rst
