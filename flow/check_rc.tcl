@@ -153,15 +153,30 @@ proc net_capacitance {net} { dict get $::extracted [plain_name [$net getName]] c
 set routed_length 0.0
 dict for {layer length} $length_total { set routed_length [expr {$routed_length + $length}] }
 
+# Pin capacitance of each net at the slow corner, for the weight of its
+# load in the fit
+set corner [sta::cmd_corner]
+set pin_load {}
+foreach sta_net [get_nets -hierarchical *] {
+    set name [plain_name [get_full_name $sta_net]]
+    dict set pin_load $name [expr {1e15 * [[sta::find_net [get_full_name $sta_net]] pin_capacitance $corner max]}]
+}
+foreach entry $nets {
+    if {![dict exists $pin_load [plain_name [[lindex $entry 0] getName]]]} {
+        error "check_rc: no timing net for [[lindex $entry 0] getName]"
+    }
+}
+proc net_pin_load {net} { dict get $::pin_load [plain_name [$net getName]] }
+
 # Write each net's wire, vias and extracted totals for the fit over
 # several routes, with a closing line that the fit checks for
 if {[info exists ::env(CHECK_NET_TABLE)]} {
     set channel [open $::env(CHECK_NET_TABLE) w]
     puts $channel "# $level $stage [file normalize $work/$stage.odb]"
-    puts $channel "# net resistance_ohm capacitance_ff, then wire um by layer and vias by bottom layer"
+    puts $channel "# net resistance_ohm capacitance_ff pin_capacitance_ff, then wire um by layer and vias by bottom layer"
     foreach entry $nets {
         lassign $entry net row
-        set line [list [$net getName] [net_resistance $net] [net_capacitance $net]]
+        set line [list [$net getName] [net_resistance $net] [net_capacitance $net] [net_pin_load $net]]
         dict for {column value} $row { lappend line [string map {"via " via:} $column] $value }
         puts $channel [join $line \t]
     }
@@ -219,52 +234,79 @@ proc solve_least_squares {normal right size} {
 #
 # Extraction gives each net's total resistance and capacitance (ground and
 # coupling) but keeps no layer of its pieces, so the per-layer values are
-# the least-squares fit over all signal nets.
-set size [llength $columns]
-set normal [lrepeat $size [lrepeat $size 0.0]]
-set right_r [lrepeat $size 0.0]
-set right_c [lrepeat $size 0.0]
+# least-squares fits over all signal nets. Resistance is fitted to layers
+# and vias alike, since the estimate charges both. Capacitance is fitted
+# to the layers alone, because the estimate charges no via capacitance,
+# and each net's error counts relative to its whole load (wire and pins):
+# a stage's delay error follows that ratio, since drivers are sized to
+# their loads, and a plain fit in fF lets a few long nets set the values
+# that the many short ones in a path must carry. The plain fit with via
+# columns is printed for comparison and not judged.
+proc fit_columns {nets columns target weighted} {
+    set size [llength $columns]
+    set normal [lrepeat $size [lrepeat $size 0.0]]
+    set right [lrepeat $size 0.0]
+    foreach entry $nets {
+        lassign $entry row resistance capacitance pins
+        set value [expr {$target eq "R" ? $resistance : $capacitance}]
+        set weight 1.0
+        if {$weighted} { set weight [expr {1.0 / max($capacitance + $pins, 0.1) ** 2}] }
+        set values [lmap column $columns { lookup_zero $row $column }]
+        for {set i 0} {$i < $size} {incr i} {
+            set x [lindex $values $i]
+            if {$x == 0} continue
+            for {set j 0} {$j < $size} {incr j} {
+                lset normal $i $j [expr {[lindex $normal $i $j] + $weight * $x * [lindex $values $j]}]
+            }
+            lset right $i [expr {[lindex $right $i] + $weight * $x * $value}]
+        }
+    }
+    return [solve_least_squares $normal $right $size]
+}
+
+set layer_columns [lsearch -all -inline -not -glob $columns "via *"]
+set fit_nets {}
 set total_r 0.0
 set total_c 0.0
-set fitted_nets {}
 foreach entry $nets {
     lassign $entry net row
     set resistance [net_resistance $net]
     set capacitance [net_capacitance $net]
-    set values [lmap column $columns { lookup_zero $row $column }]
-    for {set i 0} {$i < $size} {incr i} {
-        set x [lindex $values $i]
-        if {$x == 0} continue
-        for {set j 0} {$j < $size} {incr j} {
-            lset normal $i $j [expr {[lindex $normal $i $j] + $x * [lindex $values $j]}]
-        }
-        lset right_r $i [expr {[lindex $right_r $i] + $x * $resistance}]
-        lset right_c $i [expr {[lindex $right_c $i] + $x * $capacitance}]
-    }
+    lappend fit_nets [list $row $resistance $capacitance [net_pin_load $net]]
     set total_r [expr {$total_r + $resistance}]
     set total_c [expr {$total_c + $capacitance}]
-    lappend fitted_nets [list $values $resistance $capacitance]
 }
 if {$total_c <= 0 || $total_r <= 0} { error "check_rc: extraction gave no resistance or capacitance" }
-set fit_r [solve_least_squares $normal $right_r $size]
-set fit_c [solve_least_squares $normal $right_c $size]
+set fit_r [fit_columns $fit_nets $columns R 0]
+set fit_c_layers [fit_columns $fit_nets $layer_columns C 1]
+set fit_c_plain [fit_columns $fit_nets $columns C 0]
+set fit_c {}
+foreach column $columns {
+    set index [lsearch -exact $layer_columns $column]
+    lappend fit_c [expr {$index < 0 ? 0.0 : [lindex $fit_c_layers $index]}]
+}
 
 # Report how well the fit explains the nets
 set residual_r 0.0
 set residual_c 0.0
-foreach entry $fitted_nets {
-    lassign $entry values resistance capacitance
+set relative_c 0.0
+foreach entry $fit_nets {
+    lassign $entry row resistance capacitance pins
     set model_r 0.0
     set model_c 0.0
-    foreach x $values r $fit_r c $fit_c {
+    foreach column $columns r $fit_r c $fit_c {
+        set x [lookup_zero $row $column]
         set model_r [expr {$model_r + $x * $r}]
         set model_c [expr {$model_c + $x * $c}]
     }
     set residual_r [expr {$residual_r + abs($model_r - $resistance)}]
     set residual_c [expr {$residual_c + abs($model_c - $capacitance)}]
+    set relative_c [expr {$relative_c + abs($model_c - $capacitance) / max($capacitance + $pins, 0.1)}]
 }
 puts [format "check_rc: fit over %d nets, %.0f um of wire, mean deviation per net %.1f%% of R and %.1f%% of C" \
-    [llength $fitted_nets] $routed_length [expr {100.0 * $residual_r / $total_r}] [expr {100.0 * $residual_c / $total_c}]]
+    [llength $fit_nets] $routed_length [expr {100.0 * $residual_r / $total_r}] [expr {100.0 * $residual_c / $total_c}]]
+puts [format "check_rc: mean deviation of a net's wire capacitance, relative to its whole load: %.1f%%" \
+    [expr {100.0 * $relative_c / [llength $fit_nets]}]]
 
 # Compare each layer with the estimate
 #
@@ -276,8 +318,8 @@ set worst_layer ""
 set fitted_layers {}
 foreach column $columns r $fit_r c $fit_c {
     if {[string match "via *" $column]} {
-        puts [format "check_rc: vias from %s, %d fitted at %.1f ohm and %.4f fF each" [lindex $column 1] \
-            [dict get $via_total $column] $r $c]
+        puts [format "check_rc: vias from %s, %d fitted at %.1f ohm each" [lindex $column 1] \
+            [dict get $via_total $column] $r]
         continue
     }
     set share [expr {100.0 * [dict get $length_total $column] / $routed_length}]
@@ -308,6 +350,18 @@ foreach column $columns r $fit_r c $fit_c {
     }
 }
 puts [format "check_rc: worst layer error %.1f%% (%s)" $worst_layer_pct $worst_layer]
+
+# Show the plain capacitance fit with via columns beside it, not judged
+set plain {}
+foreach column $columns c $fit_c_plain {
+    if {[string match "via *" $column]} {
+        lappend plain [format "V%s %.4f fF" [string range [lindex $column 1] 1 end] $c]
+    } elseif {[dict exists $fitted_layers $column]} {
+        lassign [dict get $estimate $column] estimate_r estimate_c
+        lappend plain [format "%s %.4f (%+.1f%%)" $column $c [expr {100.0 * ($estimate_c - $c) / $c}]]
+    }
+}
+puts "check_rc: plain capacitance fit with via columns, not judged: [join $plain {, }]"
 
 # Print the fitted values in the form of the estimate
 puts "check_rc: fitted layer RC, in kohm and fF per um"
