@@ -29,20 +29,21 @@ set masters_before [cell_masters]
 
 # Repair only where an end misses
 #
-# Setup is repaired to zero slack and hold to the flow's hold margin, on
-# the ends that miss it. Each round keeps unchanged cells in place, routes
+# Setup is repaired to zero slack. Hold is repaired to the flow's hold
+# margin on the ends below it, once the worst hold lies under the level's
+# floor. Each round keeps unchanged cells in place, routes
 # again only the nets whose pins changed, and times the result on the
 # kit's extraction of the new layout. The stage stops after three rounds.
 set rounds 0
 set setup_now $setup_before
 set hold_now $hold_before
-while {($setup_now < 0 || $hold_now < 0) && $rounds < 3} {
+while {($setup_now < 0 || $hold_now < $eco_hold_floor) && $rounds < 3} {
     incr rounds
     puts [format "eco: round %d, repairing the missed ends (setup %.1f ps, hold %.1f ps)" $rounds $setup_now $hold_now]
     remove_fillers
     global_route -start_incremental
     if {$setup_now < 0} { repair_timing -setup -setup_margin 0 }
-    if {$hold_now < 0} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only }
+    if {$hold_now < $eco_hold_floor} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $work/eco.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
@@ -56,7 +57,7 @@ while {($setup_now < 0 || $hold_now < 0) && $rounds < 3} {
     set hold_now [expr {1e12 * [sta::worst_slack_cmd min]}]
 }
 if {$rounds == 0} {
-    puts "eco: every end meets setup and hold, nothing to change"
+    puts "eco: every end meets setup, and hold above $eco_hold_floor ps, nothing to change"
 }
 
 # Report what changed

@@ -87,5 +87,9 @@ set setup_margin 10
 # corner alone and read port hold up to 6 ps below the flow's figure, and
 # flat timing reads hold inside a lane a few ps worse than the lane alone.
 set hold_margin 10
+# The ECO stage repairs routed hold below this floor, not only below zero,
+# since flat timing reads hold inside a lane a few ps worse than the lane
+# alone.
+set eco_hold_floor 5
 # Routed setup slack stays within this of the figure after the tree.
 set stage_margin 25
