@@ -67,7 +67,7 @@ plan and the requirements, in which nothing was run.
      - high
      - Two iterations a cycle in SLVT, 16 iterations in 8 cycles, the first
        output sample at phase zero; the latency plan is 23 cycles.
-     - routed timing of the top at SS (+18.6 ps at sign-off, run 19, 29265b3); bench
+     - routed timing of the top at SS (+57.5 ps at sign-off, run 21, 53e4d55); bench
        ``FIGURE start_latency_cycles`` 13, goal 30, and ``make
        bench-probe``
    * - R6
@@ -102,7 +102,7 @@ plan and the requirements, in which nothing was run.
      - medium
      - Split of 0.5% in a lane and 2.0% at the top, feed model stated, M8 and
        M9 straps sized for 3 W/mm2.
-     - sign-off ``ir`` of both levels on the layouts of 29265b3 (run 19,
+     - sign-off ``ir`` of both levels on the layouts of 53e4d55 (run 21,
        runs/signoff/),
        with the lane's supply pins cut to windows at the M8 crossings;
        the top's own IR check

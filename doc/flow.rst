@@ -139,6 +139,10 @@ The values are those of the lane and the top.
      - largest fall of setup slack from the tree to global route, ps
      - 25
      - 25
+   * - ``eco_hold_floor``
+     - routed hold under which the ECO stage pads ends, ps
+     - 5
+     - 5
 
 The floorplan and power variables (SRAM row, channels, halos, grids, strap
 widths and pitches, pin layers) belong to your own floorplan and power
@@ -476,12 +480,17 @@ Fit your own block's values once it routes cleanly:
 1. Route the level to ``final.odb`` with the kit-derived values.
 2. Run ``make -f checks.mk fit-layer-rc``. It routes three seeded draws
    of the flow (seeds 2, 3 and 4, each in ``build/draws/``), reads each
-   draw's kit extraction (OpenRCX), and fits each layer's R and C per
-   micron, and each cut's R, by least squares over every routed signal
-   net's extracted totals (the sum of its resistors and its D_NET
-   capacitance) against its wire length by layer and its vias. It
-   rewrites ``flow/LEVEL.layer_rc.tcl``, marked as generated, when a
-   layer moves by more than 5% from the file; otherwise the file stays.
+   draw's kit extraction (OpenRCX), and fits by least squares over every
+   routed signal net's extracted totals (the sum of its resistors and its
+   D_NET capacitance). Resistance is fitted per micron of each layer and
+   per cut. Capacitance is fitted per micron of each layer alone, because
+   the estimate charges no via capacitance, and each net's error is taken
+   relative to its whole load (wire and pins), because a stage's delay
+   error follows that ratio. A plain fit in fF lets long nets on strong
+   drivers set the values, and on rxsync's top it left two paths of short
+   nets on weak drivers 5.35% short of extraction. The target rewrites
+   ``flow/LEVEL.layer_rc.tcl``, marked as generated, when a layer moves by
+   more than 5% from the file; otherwise the file stays.
    Add your levels to the target's list first.
 3. Run the target again until the files stay (the draws are routed with
    the file in force, so a new file changes them); rxsync took two rounds.
@@ -495,9 +504,12 @@ writes layers that carry at least 1% of the signal wire (and 20,000 um
 over the draws). A thinner layer gives no fit worth keeping and moves no
 path. Extraction keeps no layer of each net's pieces, so the per-layer
 values are a fit and not a measurement, and a single route's own fit
-spreads: on rxsync's top, the draws read M5 at 0.1129 to 0.1199 fF/um
-and the main route 0.1245: the main route misses the 8% target on M5,
-while each draw's M5 lies within 4% of the fitted 0.1158.
+spreads: on rxsync's top, the draws of round two read M5 at 0.1339 to
+0.1431 fF/um, and the main route 0.1414, 6.6% above the fitted 0.1320.
+Capacitance per micron also depends on crowding, by about a factor of two
+between a wire in a dense logic band and one over a block, which one
+value per layer cannot follow; the fit by load puts the error where it
+moves the least delay.
 
 These layers keep the kit-derived values:
 
@@ -542,7 +554,8 @@ take the slack below zero.
      -
    * - ECO
      - 0 ps, only when an end misses on the kit's extraction
-     - 10 ps, only when an end misses on the kit's extraction
+     - 10 ps on the ends below it, once the worst hold on the kit's
+       extraction lies under ``eco_hold_floor`` (5 ps)
      - after three rounds, each re-extracted
 
 The routed target is that each level's worst setup slack at SS lies within
@@ -566,9 +579,9 @@ Derive your own margins from your block's runs as follows:
 * Repair only ends that miss the hold margin. Padding every end near it
   took hundreds of buffers on the shift paths of rxsync.
 
-The main build of run 19 (the release layouts) gave these stage figures
-(ps, SS setup and FF hold, functional mode; routed figures on the kit's
-extraction):
+The main build of run 21 gave these stage figures (ps, SS setup and FF
+hold, functional mode; routed figures on the kit's extraction, hold after
+the ECO stage):
 
 .. list-table::
    :header-rows: 1
@@ -580,25 +593,28 @@ extraction):
      - Hold FF, post-CTS
      - Hold FF, routed
    * - lane
-     - +10.3
-     - +23.2
-     - +28.2
-     - +10.0
-     - +9.4
+     - +9.9
+     - +21.7
+     - +24.1
+     - +8.1
+     - +8.7
    * - top
-     - +32.2
-     - +46.1
-     - +18.7
-     - +9.7
-     - +2.1
+     - +58.3
+     - +53.0
+     - +56.6
+     - +9.5
+     - +10.1
 
 Over the main build and three seeded draws, setup at SS moved from the
-tree to the routed layout by +3.0 to +17.9 ps on the lane and by -13.5 to
-+6.3 ps on the top, and hold at FF fell by up to 7.6 ps from the tree's
-repaired 10 ps: the 10 ps hold margin covers the largest fall seen, and
-the ECO stage, on the kit's extraction, repairs any end that would still
-miss. The full table, with the sign-off readings, is in the correlation
-record.
+tree to the routed layout by +5.4 to +14.2 ps on the lane and by -2.8 to
++5.2 ps on the top. Hold at FF held on the lanes, but on the top routing
+took it up to 15 ps below the tree's repaired 10 ps (to -5.4 ps on one
+draw). The ECO stage, on the kit's extraction, pads every end below the
+hold margin once the worst routed hold lies under ``eco_hold_floor``
+(5 ps), which took the top to 10.1 ps on three of the four routes with 54
+to 70 hold buffers. The floor is there because flat timing read hold
+across the lane edge 4.4 ps below the top's own figure. The full table,
+with the sign-off readings, is in the correlation record.
 
 Hand-off views
 --------------

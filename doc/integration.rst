@@ -193,7 +193,7 @@ Each clock enters the macro with a tree that balances the lanes' registers
 with the top's. The Liberty views give each clock pin's insertion delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
 must allow for at the demodulator and front-end registers. At zero input
-slew, the top's Liberty views of the release layouts (run 19) give:
+slew, the top's Liberty views of the layouts of run 21 give:
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +202,14 @@ slew, the top's Liberty views of the release layouts (run 19) give:
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk_core``
-     - 354 to 425
-     - 216 to 276
+     - 331 to 417
+     - 209 to 272
    * - ``clk_sample``
-     - 319 to 359
-     - 196 to 230
+     - 329 to 367
+     - 199 to 236
    * - ``pclk``
-     - 45 to 61
-     - 29 to 38
+     - 52 to 63
+     - 35 to 41
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. Read the budgets in the table below
@@ -290,7 +290,7 @@ flops without scan.
 
 The scan flops have an inverting output, so each chain inverts at every
 flop. Chain lengths below are those of the run at 2efc33f, and the release
-layouts (run 19) have the same.
+layouts (run 19) and those of run 21 have the same.
 
 .. list-table::
    :header-rows: 1

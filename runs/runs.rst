@@ -276,3 +276,51 @@ The record of each run is in the file named in the last column.
      - 25,396
      - 3,568
      - release_1.0.rst
+   * - 20
+     - 11c92ff
+     - lane
+     - routed, GDS, whole sign-off
+     - +24.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 24,398
+     - 3,665
+     - layer_rc_by_load.rst
+   * - 20
+     - 11c92ff
+     - top
+     - routed, GDS, check-flat miss
+     - +56.6
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 24,673
+     - 3,533
+     - layer_rc_by_load.rst
+   * - 21
+     - 53e4d55
+     - lane
+     - as run 20, whole sign-off with the bench of e5cd590
+     - +24.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 24,398
+     - 3,665
+     - layer_rc_by_load.rst, lane_mutants.rst
+   * - 21
+     - 53e4d55
+     - top
+     - routed, ECO, GDS, whole sign-off
+     - +56.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 24,727
+     - 3,536
+     - layer_rc_by_load.rst
