@@ -7,7 +7,9 @@ BUILD ?= build
 TECH ?= $(BUILD)/tech
 LANE ?= $(BUILD)/rxsync_lane
 TOP_DIR ?= $(BUILD)/rxsync
-CHECKS = $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
+# The design description whose RTL and bench the simulations take
+DESIGN_JSON ?= design.json
 
 # Tool commands, when this file runs without the Makefile
 ifndef PNR_RUN
@@ -82,7 +84,7 @@ xprop:
 	$(if $(SIM_RUN),,$(error SIM_RUN is not set, tools/tools.mk must give the simulator command))
 	@mkdir -p $(XPROP)
 	@{ ls tb/models/*.v; \
-	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	   python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))'; \
 	   echo tests/xprop/rxsync_xprop_tb.sv; } > $(XPROP)/files.f
 	head -n 8192 tests/cases/workload.hex > $(XPROP)/samples.hex
 	$(call SIM_RUN,rxsync_xprop_tb,$(XPROP)/files.f,+samples=$(XPROP)/samples.hex +cycles=$(XPROP_CYCLES)) \
@@ -114,15 +116,16 @@ xprop-bad:
 # stream and measures the start latency end to end.
 BENCH_PROBE = $(CHECKS)/bench_probe
 
-$(BENCH_PROBE)/files.f: design.json
+$(BENCH_PROBE)/files.f: $(DESIGN_JSON) FORCE
 	@mkdir -p $(BENCH_PROBE)
 	@{ ls tb/models/*.v; \
-	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
-	   echo tb/start_latency_probe.sv; echo tb/rxsync_tb.sv; } > $@
+	   python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))'; \
+	   echo tb/start_latency_probe.sv; \
+	   python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))'; } > $@
 
 bench-probe: $(BENCH_PROBE)/files.f
 	$(if $(SIM_RUN),,$(error SIM_RUN is not set, tools/tools.mk must give the simulator command))
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_PROBE)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_PROBE)/runs.txt
 	@failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+test=\([a-z_]*\).*/\1/'); \

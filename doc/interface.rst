@@ -303,6 +303,21 @@ with no error. ``pstrb`` is honoured per byte on RW registers.
      - RO
      - 0
      - bits 15:0, coarse angle of the last plateau
+   * - 0x034
+     - STAT_PLATEAU
+     - RW
+     - 0
+     - bits 15:0, plateaus found (from release 1.2)
+   * - 0x038
+     - STAT_START
+     - RW
+     - 0
+     - bits 15:0, starts decided (from release 1.2)
+   * - 0x03C
+     - STAT_MISS
+     - RW
+     - 0
+     - bits 15:0, plateaus that ended without a start (from release 1.2)
    * - 0x100 + 4w
      - REF[w]
      - RW
@@ -316,6 +331,54 @@ after the crossing, when ``penable`` is high by the protocol, so it does not
 read ``penable``. It ignores ``pprot`` and ``paddr[1:0]``, because every
 register is a word. ``pslverr`` is set on an access that finds the core in reset; a write
 then changes nothing, a read returns 0.
+
+Detection statistics
+~~~~~~~~~~~~~~~~~~~~
+
+The three statistics counters exist from release 1.2 on. In release 1.1
+their addresses are unlisted and read 0. Firmware reads them to set THRESH
+and MIN_POWER in the field, where false alarms and missed packets trade
+against each other.
+
+Each counter counts one kind of change of the control's state register
+(STATUS.STATE). The counters compare the state register with its value of
+the cycle before, so a change is counted one ``clk_core`` cycle after the
+state register takes the new state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts a change of STATE
+     - Events
+   * - STAT_PLATEAU
+     - from search (1) to plateau (2)
+     - a plateau found by the L-STF search
+   * - STAT_START
+     - from fine CFO (4) to stream (5)
+     - a start decided, the same decision that updates START
+   * - STAT_MISS
+     - from plateau, LTF search or fine CFO (2, 3, 4) to idle or search (0, 1)
+     - a plateau that ends without a decided start
+
+A plateau ends as a miss for any of these reasons:
+
+- the plateau test fails before it has held for 512 samples (a plateau too
+  short);
+- no entry of the 255 read back from the history passes the edge test;
+- a flush, started by a sample FIFO overflow or by ``rst_sample_n``, ends the
+  plateau, the LTF search or the fine-CFO step;
+- ENABLE is cleared during the plateau, the LTF search or the fine-CFO step.
+
+A stream is always ended from stream (5), so its end never counts. As a
+result STAT_PLATEAU = STAT_START + STAT_MISS holds whenever the control has
+been in idle, search or stream since the cycle before, provided no counter
+has stopped at 0xFFFF or been written since the last core reset.
+
+Bits 15:0 hold the count and bits 31:16 read 0. A count stops at 0xFFFF. A
+write loads bits 15:0 with ``pstrb`` honoured per byte, so firmware clears a
+counter by writing 0, and a test can start one near its end. Bits 31:16
+ignore writes.
 
 Where requests meet
 -------------------
@@ -344,6 +407,22 @@ Where requests meet
    * - sample FIFO overflow in any lane
      - all four lanes flushed, FIFO_OVF set, the stream (if any) ends with
        reason flush, the control returns to search
+   * - A write to a statistics counter in the cycle in which the same
+       counter counts
+     - the write wins: written bytes take ``pwdata``, unwritten bytes keep the
+       value before the count, and the count of that cycle is lost
+   * - A read of a statistics counter in the cycle in which it counts
+     - the read returns the value before the count
+   * - A statistics counter at 0xFFFF when its event occurs
+     - the counter stays at 0xFFFF
+   * - sample FIFO overflow or ``rst_sample_n`` during a plateau, LTF search
+       or fine-CFO step
+     - STAT_MISS counts the plateau; no counter is cleared
+   * - sample FIFO overflow or ``rst_sample_n`` during a stream
+     - the stream ends with reason flush and no counter changes, because its
+       start was already counted
+   * - ENABLE cleared during a plateau, LTF search or fine-CFO step
+     - the control goes to idle and STAT_MISS counts the plateau
 
 Resets
 ------
@@ -361,15 +440,19 @@ No port accepts a transfer while the logic behind it is in reset.
      - every core register and the control return to their reset values;
        ``out_valid`` and ``sb_valid`` low; the sample FIFOs' write sides are
        held flushed (``rx*`` data are dropped); APB accesses end with
-       ``pslverr``; the reference taps read 0
+       ``pslverr``; the reference taps and the three statistics counters
+       read 0
    * - ``rst_sample_n``
      - 16 ``clk_sample`` cycles
      - the sample FIFOs are flushed, the control returns to search, a
-       running stream ends with reason flush; registers keep their values
+       running stream ends with reason flush; registers keep their values.
+       No statistics counter is cleared, but a plateau, LTF search or
+       fine-CFO step that the flush ends counts in STAT_MISS
    * - ``presetn``
      - 16 ``pclk`` cycles
      - an APB access in flight is abandoned; the core completes a write that
-       had already crossed, whole, or drops it; registers keep their values
+       had already crossed, whole, or drops it; registers keep their values,
+       the statistics counters included
 
 The lengths are counted after the clock of the reset's own domain is running.
 Each covers the two-stage synchronizer, the distribution stages to the lanes,
