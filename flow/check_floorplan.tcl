@@ -156,6 +156,7 @@ set srams {}
 set lane_insts {}
 set logic_area 0.0
 set physical_area 0.0
+set fill_area 0.0
 set logic_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -164,6 +165,8 @@ foreach inst [$block getInsts] {
         lappend lane_insts $inst
     } elseif {[$master isBlock]} {
         lappend srams $inst
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        set fill_area [expr {$fill_area + $area}]
     } elseif {[$master getType] in $physical_types} {
         set physical_area [expr {$physical_area + $area}]
     } else {
@@ -217,7 +220,8 @@ if {[dict exists $target start_utilization]} {
 # Check the density left for placement
 #
 # Rows are cut around the macros and their halos, so the rows' area is what
-# the placer can fill, less the taps and end caps.
+# the placer can fill, less the taps and end caps. Fill of a routed layout
+# takes only sites that the cells left free, so it does not count.
 set free_area [expr {$row_area - $physical_area}]
 set density [expr {$free_area > 0 ? $logic_area / $free_area : 1.0}]
 result "placement density" [expr {$density <= $place_density}] \
