@@ -2,6 +2,7 @@
 """Synchronizer test cases"""
 
 import argparse
+import dataclasses
 import os
 import sys
 
@@ -18,6 +19,21 @@ from channel import Chain
 CYCLES_PER_SAMPLE = 3.44
 NONE = 0xFFFFFFFF
 WORKLOAD_STREAM_LEN = 11500
+
+# Statistics rows: the case's own THRESH and STREAM_LEN, the reset value of
+# THRESH, and the STREAM_LEN with which the testbench plays single packets
+THRESH_RESET = 0xE680
+BENCH_STREAM_LEN = 200
+
+# A plateau or edge test within this ratio of its threshold may go either
+# way, because the specification asks for only 16 significant bits of each
+# term
+MARGINAL_RATIO = 2.0 ** -12
+
+# Shifts of the re-arm and of the resume after a failed backward search
+# that no count may depend on
+REARM_SHIFTS = (-16, 16)
+BACKWARD_SHIFTS = (-16, 16)
 
 # Every case puts its largest gain on a chain of the smallest delay, so the
 # combined peak falls on the first long symbol of that chain.
@@ -230,6 +246,94 @@ def match(decisions, t1_true):
     return paired, unused
 
 
+def thresh_word(settings):
+    return (settings.thresh_edge << 8) | settings.thresh_plateau
+
+
+def marginal(metrics, threshold, min_power):
+    """Return the samples whose test lies within MARGINAL_RATIO of its threshold."""
+    left = 1024.0 * (metrics.pc_i.astype(float) ** 2 + metrics.pc_q.astype(float) ** 2)
+    right = threshold * metrics.rc.astype(float) ** 2
+    near = np.abs(left - right) <= MARGINAL_RATIO * np.maximum(left, right)
+    return np.flatnonzero(near & (metrics.rc >= min_power))
+
+
+def count(in_phase, quadrature, metrics, settings, plateau=None, edge=None, **shifts):
+    silent = lambda message: None
+    if plateau is None:
+        plateau, edge = sync.tests(metrics, settings)
+    _, statistics = sync.control(in_phase, quadrature, metrics, plateau, edge, settings, log=silent, **shifts)
+    return statistics
+
+
+def flipped(tests, samples, value):
+    tests = tests.copy()
+    tests[samples] = value
+    return tests
+
+
+def statistics_rows(in_phase, quadrature, metrics, settings):
+    """Count the statistics of the whole file for each row setting and check that no count is marginal."""
+    rows = []
+    failures = 0
+    threshes = sorted({thresh_word(settings), THRESH_RESET}, reverse=True)
+    lengths = sorted({settings.stream_len, BENCH_STREAM_LEN})
+    for word in threshes:
+        for stream_len in lengths:
+            row = dataclasses.replace(settings, thresh_plateau=word & 0xFF, thresh_edge=word >> 8,
+                                      stream_len=stream_len)
+            nominal = count(in_phase, quadrature, metrics, row)
+            counts = (nominal.plateau, nominal.start, nominal.miss)
+            print(f"  THRESH {word:04x} STREAM_LEN {stream_len}: plateaus {counts[0]}, starts {counts[1]}, "
+                  f"misses {counts[2]}, STATE {nominal.state} at the end")
+
+            # Vary what the specification leaves to the implementation
+            plateau, edge = sync.tests(metrics, row)
+            near_plateau = marginal(metrics, row.thresh_plateau, row.min_power)
+            near_edge = marginal(metrics, row.thresh_edge, row.min_power)
+            variants = {
+                f"re-arm {shift:+d}": count(in_phase, quadrature, metrics, row, rearm_shift=shift)
+                for shift in REARM_SHIFTS
+            }
+            variants.update({
+                f"resume {shift:+d}": count(in_phase, quadrature, metrics, row,
+                                            backward_samples=sync.BACKWARD_SAMPLES + shift)
+                for shift in BACKWARD_SHIFTS
+            })
+            for value in (False, True):
+                variants[f"marginal tests {value}"] = count(
+                    in_phase, quadrature, metrics, row, flipped(plateau, near_plateau, value),
+                    flipped(edge, near_edge, value))
+            unsure = [label for label, other in variants.items()
+                      if (other.plateau, other.start, other.miss) != counts]
+            if len(near_plateau) or len(near_edge):
+                print(f"    marginal samples: plateau test {near_plateau.tolist()}, edge test {near_edge.tolist()}")
+            if nominal.state not in (sync.STATE_IDLE, sync.STATE_SEARCH, sync.STATE_STREAM):
+                print(f"    the file ends in STATE {nominal.state}, so the counts are not final")
+                failures += 1
+            if unsure:
+                print(f"    counts change with: {', '.join(unsure)}")
+                failures += 1
+
+            # Show whether a count depends on the resume at all, by resuming at the fall
+            at_once = count(in_phase, quadrature, metrics, row, backward_samples=1)
+            if (at_once.plateau, at_once.start, at_once.miss) != counts:
+                print(f"    resuming at the fall instead would give {at_once.plateau}, {at_once.start}, "
+                      f"{at_once.miss}")
+            rows.append((word, stream_len) + counts)
+    return rows, failures
+
+
+def write_statistics(path, name, rows):
+    with open(path, "w") as handle:
+        handle.write(f"// Detection statistics of {name}, written by model/gen_cases.py\n")
+        handle.write("// Counts after the whole case is played from line 0 after a flush, one row per setting:\n")
+        handle.write("// THRESH, STREAM_LEN, STAT_PLATEAU, STAT_START, STAT_MISS\n")
+        handle.write(f"{len(rows):08x}\n")
+        for row in rows:
+            handle.write(" ".join(f"{value:08x}" for value in row) + "\n")
+
+
 def generate(name, case, signs, ref_offset, taps, out_dir, outputs):
     print(f"\ncase {name}: {case['packets']} packet(s), {case['snr']} dB, CFO {case['cfo'] / 1e3:+.1f} kHz")
     for gains in gain_sets(case):
@@ -246,7 +350,9 @@ def generate(name, case, signs, ref_offset, taps, out_dir, outputs):
     settings = sync.Settings(**options)
     if "peaks" in case:
         place_peaks(case, in_phase, quadrature, t1_true, signs, settings.ref_offset)
-    decisions = sync.run(in_phase, quadrature, settings, log=print)
+    metrics = sync.combine(in_phase, quadrature, settings)
+    plateau, edge = sync.tests(metrics, settings)
+    decisions, _ = sync.control(in_phase, quadrature, metrics, plateau, edge, settings, log=print)
     paired, extra = match(decisions, t1_true)
 
     theta = true_theta(case["cfo"])
@@ -275,10 +381,12 @@ def generate(name, case, signs, ref_offset, taps, out_dir, outputs):
     with open(os.path.join(out_dir, f"{name}.hex"), "w") as handle:
         write_words(handle, in_phase, quadrature)
     write_expected(os.path.join(out_dir, f"{name}.exp.hex"), length, expected)
+    rows, unsure = statistics_rows(in_phase, quadrature, metrics, settings)
+    write_statistics(os.path.join(out_dir, f"{name}.stats"), name, rows)
     cycles = int(np.ceil(length * CYCLES_PER_SAMPLE))
-    print(f"  wrote {name}.hex and {name}.exp.hex, about {cycles} core cycles to simulate")
+    print(f"  wrote {name}.hex, {name}.exp.hex and {name}.stats, about {cycles} core cycles to simulate")
     return {"name": name, "samples": length, "cycles": cycles, "results": results,
-            "false": len(extra), "clipped": clipped, "snr": case["snr"]}
+            "false": len(extra), "clipped": clipped, "snr": case["snr"], "rows": rows, "unsure": unsure}
 
 
 def main():
@@ -318,6 +426,13 @@ def main():
         if item["false"]:
             print(f"{item['name']:10s} {item['false']} false start(s)")
             failures += item["false"]
+
+    # Statistics of each row, which must not depend on what the specification leaves open
+    print("\ncase       THRESH   STREAM_LEN   plateaus   starts   misses")
+    for item in summary:
+        for word, stream_len, plateaus, starts, misses in item["rows"]:
+            print(f"{item['name']:10s} {word:04x}   {stream_len:10d}   {plateaus:8d}   {starts:6d}   {misses:6d}")
+        failures += item["unsure"]
     print("CHECK PASS" if failures == 0 else f"CHECK FAIL ({failures})")
     return 0 if failures == 0 else 1
 

@@ -18,6 +18,19 @@ THETA_BITS = 18
 NCO_BITS = 26
 ROTATION_ONE = 2047
 
+# STATUS.STATE codes
+STATE_IDLE = 0
+STATE_SEARCH = 1
+STATE_PLATEAU = 2
+STATE_LTF = 3
+STATE_FINE = 4
+STATE_STREAM = 5
+
+# A failed backward search reads all 255 entries, one a frame, and the
+# samples stepped meanwhile are not searched. At 320 MS/s that is 222.5
+# samples, so search resumes about 223 samples after the fall.
+BACKWARD_SAMPLES = round(HISTORY_DEPTH * FRAME_CYCLES * SAMPLE_RATE / CORE_CLOCK)
+
 
 @dataclass
 class Settings:
@@ -30,6 +43,14 @@ class Settings:
     window: int = 64
     backoff: int = 16
     stream_len: int = 0
+
+
+@dataclass
+class Statistics:
+    plateau: int = 0
+    start: int = 0
+    miss: int = 0
+    state: int = STATE_SEARCH
 
 
 # Reference taps and register words
@@ -139,48 +160,112 @@ def readout_end(start, decision, stream_len):
     return max(start + stream_len, drained) + 1
 
 
-def run(in_phase, quadrature, settings, log=print):
-    """Run the control over one file and return the decided starts.
+@dataclass
+class Metrics:
+    pc_i: np.ndarray
+    pc_q: np.ndarray
+    rc: np.ndarray
+    xc: np.ndarray
+
+
+def combine(in_phase, quadrature, settings):
+    """Return the combined lane quantities of every sample.
 
     in_phase and quadrature hold one row of 12-bit integers per chain.
     """
     length = in_phase.shape[1]
-    signs = settings.reference
-    taps = settings.taps
-    peak_delay = settings.ref_offset + taps - 1
-
-    # Combine the lanes
-    pc_i = np.zeros(length, dtype=np.int64)
-    pc_q = np.zeros(length, dtype=np.int64)
-    rc = np.zeros(length, dtype=np.int64)
-    xc = np.zeros(length, dtype=np.int64)
+    metrics = Metrics(*(np.zeros(length, dtype=np.int64) for _ in range(4)))
     for chain in range(in_phase.shape[0]):
         p_i, p_q, r = lane_autocorrelation(in_phase[chain], quadrature[chain])
-        pc_i += p_i
-        pc_q += p_q
-        rc += r
-        xc += lane_cross_correlation(in_phase[chain], quadrature[chain], signs)
+        metrics.pc_i += p_i
+        metrics.pc_q += p_q
+        metrics.rc += r
+        metrics.xc += lane_cross_correlation(in_phase[chain], quadrature[chain], settings.reference)
+    return metrics
 
-    plateau = passes(pc_i, pc_q, rc, settings.thresh_plateau, settings.min_power)
-    edge = passes(pc_i, pc_q, rc, settings.thresh_edge, settings.min_power)
 
+def tests(metrics, settings):
+    """Return the plateau and edge test of every sample."""
+    plateau = passes(metrics.pc_i, metrics.pc_q, metrics.rc, settings.thresh_plateau, settings.min_power)
+    edge = passes(metrics.pc_i, metrics.pc_q, metrics.rc, settings.thresh_edge, settings.min_power)
+    return plateau, edge
+
+
+def run(in_phase, quadrature, settings, log=print):
+    """Run the control over one file and return the decided starts and the statistics."""
+    metrics = combine(in_phase, quadrature, settings)
+    plateau, edge = tests(metrics, settings)
+    return control(in_phase, quadrature, metrics, plateau, edge, settings, log=log)
+
+
+def decide(in_phase, quadrature, metrics, edge_index, settings, log):
+    """Track the peak and sum the fine-CFO window from edge E, or return None at the end of the file."""
+    length = in_phase.shape[1]
+    peak_delay = settings.ref_offset + settings.taps - 1
+    coarse = angle16(metrics.pc_i[edge_index], metrics.pc_q[edge_index])
+
+    # Track the peak in the window, the first largest value wins
+    centre = edge_index + EDGE_TO_T1 + peak_delay
+    low = centre - settings.window
+    high = centre + settings.window
+    if high >= length:
+        log(f"  edge at {edge_index}: window runs past the end of the file")
+        return None, STATE_LTF
+    peak = low + int(np.argmax(metrics.xc[low:high + 1]))
+    t1 = peak - peak_delay
+
+    # Sum the fine-CFO window over T2 .. T2+383
+    t2 = t1 + FFT_SIZE
+    if t2 + FINE_LENGTH > length:
+        log(f"  T1 at {t1}: fine-CFO window runs past the end of the file")
+        return None, STATE_FINE
+    fine_i = fine_q = 0
+    for chain in range(in_phase.shape[0]):
+        lane_i, lane_q = lane_fine_sum(in_phase[chain], quadrature[chain], t2)
+        fine_i += lane_i
+        fine_q += lane_q
+    fine = angle16(fine_i, fine_q)
+    theta = unwrap(fine, coarse)
+    return {
+        "edge": edge_index, "coarse": coarse, "peak": peak, "t1": t1, "fine": fine,
+        "theta": theta, "start": t1 - min(settings.backoff, 64), "decision": t2 + FINE_LENGTH - 1,
+        "late_peak": high >= t2, "peak_power": int(metrics.xc[peak]),
+    }, STATE_STREAM
+
+
+def control(in_phase, quadrature, metrics, plateau, edge, settings, backward_samples=BACKWARD_SAMPLES,
+            rearm_shift=0, log=print):
+    """Step the control through the file from search and count its state changes.
+
+    rearm_shift moves the sample at which search resumes after a stream, and
+    backward_samples the one after a failed backward search, so that a caller
+    can see whether a count depends on them.
+    """
+    length = plateau.size
+    statistics = Statistics()
     decisions = []
     n = 0
     while n < length:
-        # Search for the fall after a long enough plateau
-        run_length = 0
-        fall = None
-        while n < length:
-            if plateau[n]:
-                run_length += 1
-            elif run_length >= PLATEAU_RUN:
-                fall = n
-                break
-            else:
-                run_length = 0
+        # Search for the first plateau sample
+        statistics.state = STATE_SEARCH
+        while n < length and not plateau[n]:
             n += 1
-        if fall is None:
+        if n == length:
             break
+        statistics.plateau += 1
+        statistics.state = STATE_PLATEAU
+        first = n
+
+        # Follow the plateau to its fall
+        while n < length and plateau[n]:
+            n += 1
+        if n == length:
+            break
+        if n - first < PLATEAU_RUN:
+            statistics.miss += 1
+            statistics.state = STATE_SEARCH
+            continue
+        fall = n
 
         # Search the history backward for the edge
         edge_index = None
@@ -189,49 +274,24 @@ def run(in_phase, quadrature, settings, log=print):
                 edge_index = back
                 break
         if edge_index is None:
-            log(f"  fall at {fall}: no edge within {HISTORY_DEPTH} entries, search resumes")
-            n = fall + 1
+            log(f"  fall at {fall}: no edge within {HISTORY_DEPTH} entries, search resumes at {fall + backward_samples}")
+            statistics.miss += 1
+            statistics.state = STATE_SEARCH
+            n = fall + backward_samples
             continue
-        coarse = angle16(pc_i[edge_index], pc_q[edge_index])
 
-        # Track the peak in the window, the first largest value wins
-        centre = edge_index + EDGE_TO_T1 + peak_delay
-        low = centre - settings.window
-        high = centre + settings.window
-        if high >= length:
-            log(f"  edge at {edge_index}: window runs past the end of the file")
+        decision, statistics.state = decide(in_phase, quadrature, metrics, edge_index, settings, log)
+        if decision is None:
             break
-        peak = low + int(np.argmax(xc[low:high + 1]))
-        t1 = peak - peak_delay
-
-        # Sum the fine-CFO window over T2 .. T2+383
-        t2 = t1 + FFT_SIZE
-        if t2 + FINE_LENGTH > length:
-            log(f"  T1 at {t1}: fine-CFO window runs past the end of the file")
-            break
-        late_peak = high >= t2
-        fine_i = fine_q = 0
-        for chain in range(in_phase.shape[0]):
-            lane_i, lane_q = lane_fine_sum(in_phase[chain], quadrature[chain], t2)
-            fine_i += lane_i
-            fine_q += lane_q
-        fine = angle16(fine_i, fine_q)
-        theta = unwrap(fine, coarse)
-
-        decision = t2 + FINE_LENGTH - 1
-        start = t1 - min(settings.backoff, 64)
-        decisions.append({
-            "fall": fall, "edge": edge_index, "coarse": coarse, "peak": peak,
-            "t1": t1, "fine": fine, "theta": theta, "start": start,
-            "decision": decision, "late_peak": late_peak,
-            "peak_power": int(xc[peak]),
-        })
+        decision["fall"] = fall
+        decisions.append(decision)
+        statistics.start += 1
 
         # Stream, then re-arm
         if settings.stream_len == 0:
             break
-        n = readout_end(start, decision, settings.stream_len)
-    return decisions
+        n = readout_end(decision["start"], decision["decision"], settings.stream_len) + rearm_shift
+    return decisions, statistics
 
 
 def derotate(in_phase, quadrature, start, theta, count):
