@@ -136,3 +136,107 @@ plan and the requirements, in which nothing was run.
      - sign-off ``ir`` of the lane with those sources; the lane's supply
        pins are windows at the same crossings, so the top feeds the lane
        only there (runs/power_grid.rst)
+
+Release 1.2 change
+------------------
+
+The detection statistics of release 1.2 change the register map after the
+layout was frozen, so the change was reviewed as an architecture change
+before the ECO ran. Rows E1 to E5 are the failing cases worked through the
+plan of the change. Rows E6 to E9 were found on trials of the ECO stage on
+release 1.1's routed top, and rows E10 and E11 are faults of the release
+1.1 records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A counter at 0x030 fails the release bench's ``registers`` run,
+       which writes that address and expects 0.
+     - high
+     - The counters are at 0x034 to 0x03C, and 0x030 stays unlisted.
+     - the release 1.1 bench, unpatched, on the patched RTL (CI) and on the
+       ECO'd netlist (``make signoff``); patched bench ``registers``
+   * - E2
+     - A thirteenth bench run fails the sign-off's limit of twelve runs.
+     - medium
+     - The counter checks go into existing runs: ``registers``,
+       ``reset_core``, ``reset_sample``, and the end of ``workload``,
+       ``cfo``, ``late`` and ``noise``.
+     - sign-off ``design`` and ``bench`` of ``rxsync_stats``
+   * - E3
+     - The release's ECO script in the top's folder reloads ``route.odb``
+       and overwrites release 1.1's ``final.odb``, and its detailed
+       placement can move start cells.
+     - high
+     - The statistics ECO has its own script and folder, reads release
+       1.1's ``final.odb`` and locks every start cell before anything is
+       placed.
+     - sign-off ``frozen`` of ``rxsync_stats`` (``cells_moved`` = 0,
+       ``placement`` kept)
+   * - E4
+     - A sample reset during a plateau: the flush ends the plateau, while
+       the reset itself must clear no counter.
+     - medium
+     - A flush that ends a plateau, LTF search or fine-CFO step counts a
+       miss; only a core reset clears the counters (Interface, Resets).
+     - patched bench ``reset_sample``
+   * - E5
+     - Goals derived from the patch alone miss the repair buffers and the
+       nets that the router rips up next to the new cells.
+     - medium
+     - Each bound has three stated parts (rxsync specification, Release
+       1.2: detection statistics).
+     - sign-off ``goals`` of ``rxsync_stats``; runs/eco_stats.rst compares
+       the parts with the result
+   * - E6
+     - Synthesized for the core period with the clock's own uncertainty, a
+       16-bit counter path met the period by 145 ps in synthesis and missed
+       it by 192 ps on the extracted layout: 24 logic levels, and 53 ps of
+       skew between the two leaves that its flops hung on.
+     - high
+     - The patch is synthesized with 380 ps of uncertainty, which gives
+       the counters lookahead carries.
+     - the ECO stage's timing on the kit's extraction; sign-off ``slack``
+   * - E7
+     - Stitched in location order, the new flops changed clock leaf at
+       almost every scan path, and a trial repaired hold with 92 buffers.
+     - medium
+     - The chain takes the new flops leaf by leaf.
+     - runs/eco_stats.rst (hold buffers of the ECO); sign-off ``slack``
+       in ``shift`` at FF; ``make stats-scan-shift``
+   * - E8
+     - Stitched in front of a synchronizer's second stage, a new flop's
+       scan input would load the first stage, which must feed the second
+       stage alone.
+     - high
+     - The chain's joint skips every flop whose D comes from the flop that
+       drives its SI.
+     - sign-off ``crossings`` of ``rxsync_stats``
+   * - E9
+     - The router left a ring on a ``scan_en`` leaf that gained new loads,
+       which the router's wiring check counts as a fault.
+     - low
+     - The stage routes a net with a wiring fault once more, after taking
+       out its wires.
+     - the ECO stage's router check (0 markers, 0 wiring faults) and
+       sign-off ``routing``
+   * - E10
+     - The README named releases by tags, which the landed repository does
+       not hold.
+     - low
+     - Releases are named by their commits alone.
+     - README, runs/release_1.2.rst
+   * - E11
+     - The README's layout picture showed mostly the power grid, so the
+       lanes, SRAMs, channels and placed logic could not be told apart.
+     - low
+     - The README shows the top without the supply nets and the layers
+       above M5; runs/ keeps the routed picture with the grid.
+     - README picture (``make stats-route``)

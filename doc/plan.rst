@@ -541,3 +541,80 @@ Vt policy
 
 LVT is the base Vt. SLVT is used only where timing needs it, such as the
 CORDIC, at most 28% of the cells at each level.
+
+Release 1.2: detection statistics
+---------------------------------
+
+Release 1.2 adds the three statistics counters of the interface document
+(Interface, Detection statistics) to release 1.1, whose layout was frozen.
+The change is made as an ECO on the routed top of release 1.1, so the lanes,
+the top's floorplan, placement and clock tree and every other net stay as
+they are.
+
+In the RTL, a new unit ``sync_stats`` inside ``sync_regs`` holds the
+counters and a copy of STATE from the cycle before (51 flops in all), and
+the read multiplexer of ``sync_regs`` gains the three words 0x034 to 0x03C.
+The release 1.1 RTL and bench are not edited: the change is a patch of each
+in ``eco/``, which make applies to a copy in the build folder.
+
+In the layout, the ECO stage (``flow/stats_eco.tcl``) works in a folder of
+its own and takes these steps:
+
+#. Load the routed top of release 1.1 and lock every cell in place.
+#. Read the patch, which is ``sync_stats`` and its join to the frozen
+   netlist (``eco/stats_join.sv``) synthesized alone. The join takes each
+   input from the QN pin of a register of release 1.1 and ORs the counter
+   words into the D pins of ``core_rdata[15:0]`` in the cycle in which a
+   read is captured.
+#. Create the patch's cells next to the registers that they serve, with
+   the flops swapped for their scan twins, and legalize them into free and
+   fill sites within 10 um of the centre, the only fill that is cleared.
+#. Hang the new flops on the nearest ungated ``clk_core`` leaves, six at
+   most a leaf, their reset inputs on the nearest core reset nets of the
+   right polarity, and SE on the nearest ``scan_en`` leaves, five at most a
+   leaf, which keeps each leaf within the tree's fanout of 24.
+#. Stitch the new flops into the ``clk_core`` chain that passes nearest,
+   in front of a flop that is no synchronizer's second stage, ordered leaf
+   by leaf so that the scan path changes leaf only a few times.
+#. Route the changed nets again, time the result on the kit's extraction,
+   and repair setup to the flow's margin and hold below the ECO floor with
+   new cells only, since every start cell is barred from resizing.
+
+The patch is synthesized for the core period with 380 ps of uncertainty.
+Its new flops hang on existing leaves whose latencies differ by up to 60 ps
+near the patch, and on the first trial the synthesis estimate of a counter
+path read 734 ps against 1,023 ps on the extracted layout. With the clock's
+own 30 ps of uncertainty the counters met the period by 145 ps in
+synthesis and missed it by 192 ps in the layout. The larger uncertainty makes
+synthesis build the counters' carry chains with lookahead.
+
+The sign-off configuration of release 1.2 (``signoff/rxsync_stats.toml``)
+has the limits of release 1.1 and a ``[frozen]`` table that keeps ports,
+pins, pin order, outline and placement of release 1.1's routed top. Its
+goals bound the cells added and the nets routed again, each from three
+parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Patch
+     - Repair
+     - Allowance
+     - Bound
+   * - cells_added
+     - 345 cells of the synthesized patch (51 scan flops)
+     - 22: twice the 11 hold buffers that the top's clock tree stage gave
+       51 scan flops (0.22 a flop)
+     - none, since a ripped-up net adds no cell
+     - 367
+   * - nets_rerouted
+     - 420: 345 new nets and 75 existing ones that gain or lose a pin
+       (33 register outputs, 16 read data nets, 9 clock leaves, 3 reset
+       nets, 13 ``scan_en`` leaves and the chain's joint)
+     - 22, one net a repair buffer
+     - 126: 30% of the changed nets, for neighbours that the router rips
+       up; a trial of the stage ripped up 98
+     - 568
+
+The ECO's record compares these bounds with the result.

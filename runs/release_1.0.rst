@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 3e8ef7e, tagged ``v1.0``. Its layouts are those of
+Release 1.0 is commit 3e8ef7e. Its layouts are those of
 29265b3 (run 19); the commits after 29265b3 up to 3e8ef7e change records
 and documents only.
 

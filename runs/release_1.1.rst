@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 7f943d1, tagged ``v1.1``. Its layouts are those of
+Release 1.1 is commit 7f943d1. Its layouts are those of
 53e4d55 (run 21), with the lane testbench of e5cd590; the commits after
 53e4d55 up to 7f943d1 change the testbench, records and documents only.
 Against release 1.0 it fits the layer capacitance by load, gives the ECO
