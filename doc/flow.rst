@@ -236,6 +236,56 @@ later stages read the lane's Liberty at each corner, so the lane must reach
 its views first. The lane's equivalence to the RTL (``make lane-equiv``)
 runs on ``place.v``, which is also what CI proves.
 
+Functional ECO on a frozen layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change after the layout is frozen is made on the routed database, as
+release 1.2 adds its statistics counters to release 1.1 (rxsync
+specification, Release 1.2: detection statistics). The released RTL, bench
+and stage scripts stay as they are, so make rebuilds the frozen databases,
+and the ECO's stages write into ``build/rxsync_stats/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Make target
+     - Script
+     - Saves
+   * - patched RTL and bench
+     - ``eco-source``
+     - ``eco/rtl.patch``, ``eco/tb.patch``
+     - ``build/eco/src/``
+   * - synthesis of the patched top, the reference for equivalence
+     - ``stats-synth``
+     - ``tools/synth.tcl``
+     - ``synth.v``, hints
+   * - synthesis of the patch alone
+     - ``stats-patch``
+     - ``tools/patch_synth.tcl``, ``eco/stats_join.sv``,
+       ``eco/stats_join.sdc``
+     - ``patch/stats_join.v``
+   * - ECO on the routed top of release 1.1
+     - ``stats-route``
+     - ``flow/stats_eco.tcl``
+     - ``final.*``, ``stitch.log``, ``stats_eco.rpt`` (cells added,
+       resized, removed and moved, nets routed again)
+   * - GDS, views, hand-off and its checks
+     - ``stats-route``, ``stats-views``, ``stats-handoff``
+     - as for the top
+     - ``build/handoff_stats/``
+
+The ECO stage locks every start cell before it places anything and bars
+every start cell from resizing before it repairs, so that legalization,
+setup and hold repair touch new cells only. It clears fill within 10 um of
+the patch's centre and nowhere else, and it routes only the nets whose pins
+changed, with a second route of any net that the router's wiring check
+faults. Fill that is placed again in the cleared sites may reuse a name of
+release 1.1, which the stage's report counts apart. The sign-off
+configuration ``signoff/rxsync_stats.toml`` judges the result with the
+limits of release 1.1 and a ``[frozen]`` table, and ``make signoff`` runs
+the project's own checks on the ECO'd top as well (``stats-checks``).
+
 Content keys
 ~~~~~~~~~~~~
 

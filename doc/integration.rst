@@ -13,9 +13,12 @@ specification and the interface (rxsync specification, all sections;
 rxsync interface, all sections). This document gives what you need to
 place, feed, clock, reset, test and time the macro in the chip.
 
-The top level is routed to GDS but not signed off. Its open items and the
-figures behind them stand in the README (rxsync, Targets), and the views
-described here come from its final routed run.
+Release 1.2 adds three statistics registers to release 1.1 by an ECO on
+the top's routed layout (rxsync specification, Release 1.2: detection
+statistics). The lanes, the outline, the pins and every cell of release 1.1
+keep their places, so this document holds for both releases. The views
+described here come from the ECO'd top, with the lanes' views of release
+1.1, and the figures behind them stand in the README (rxsync, Targets).
 
 Outline and pins
 ----------------
@@ -193,7 +196,8 @@ Each clock enters the macro with a tree that balances the lanes' registers
 with the top's. The Liberty views give each clock pin's insertion delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
 must allow for at the demodulator and front-end registers. At zero input
-slew, the top's Liberty views of the layouts of run 21 give:
+slew, the top's Liberty views give the following, the same to 1 ps for
+the layouts of run 21 (release 1.1) and for the ECO'd top of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +293,9 @@ controlled from the pins during test. The reset synchronizers are the only
 flops without scan.
 
 The scan flops have an inverting output, so each chain inverts at every
-flop. Chain lengths below are those of the run at 2efc33f, and the release
-layouts (run 19) and those of run 21 have the same.
+flop. Chain lengths below are those of release 1.2. The ECO put its 51
+new flops on chain 1, which held 2,221 flops in release 1.1 (runs 19 and
+21), and left every other chain as it was.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +307,7 @@ layouts (run 19) and those of run 21 have the same.
    * - 0, 1
      - top
      - ``clk_core``
-     - 2,220 and 2,221
+     - 2,220 and 2,272
    * - 2
      - top
      - ``clk_sample``, then ``pclk``
@@ -322,10 +327,12 @@ drive both clocks from the same shift clock, in phase.
 Views and constraints
 ---------------------
 
-``make handoff`` writes every view of both levels into ``build/handoff/``
-and checks each against the routed run that made it. The checks are listed
+``make handoff`` writes every view of both levels of release 1.1 into
+``build/handoff/``, and ``make stats-handoff`` the views of release 1.2's
+ECO'd top into ``build/handoff_stats/``. Each view is checked against the
+routed run that made it. The checks are listed
 in the flow guide (rxsync layout flow, Hand-off views). The chip uses the
-top's views. The lane's views are needed only for timing across the
+top's views of release 1.2, with the lane's views of release 1.1. The lane's views are needed only for timing across the
 hierarchy and for the block's own rebuild.
 
 .. list-table::

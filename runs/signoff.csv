@@ -28,3 +28,18 @@ rxsync_lane,setup_slack_ns,0.02398
 rxsync_lane,synth_cells,21564
 rxsync_lane,timed_endpoints,20670
 rxsync_lane,wire_length_um,135230
+rxsync_stats,bench_readout_cycles_per_sample,3
+rxsync_stats,bench_start_latency_cycles,13
+rxsync_stats,cell_area_um2,3577.67
+rxsync_stats,core_area_um2,97306.5
+rxsync_stats,die_area_um2,98781.7
+rxsync_stats,excepted_endpoints,292
+rxsync_stats,exceptions,20
+rxsync_stats,hold_slack_ns,0.010065
+rxsync_stats,max_delays_ns,0.9
+rxsync_stats,period_ns,0.909
+rxsync_stats,power_mw,219.153
+rxsync_stats,setup_slack_ns,0.013859
+rxsync_stats,synth_cells,21828
+rxsync_stats,timed_endpoints,20683
+rxsync_stats,wire_length_um,260626
