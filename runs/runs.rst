@@ -324,3 +324,51 @@ The record of each run is in the file named in the last column.
      - 24,727
      - 3,536
      - layer_rc_by_load.rst
+   * - 22
+     - scripts of 74eca02 before commit
+     - top, statistics ECO
+     - four trials of the ECO stage on release 1.1's routed top
+     - -192.5 to +13.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 25,084
+     - 3,578
+     - eco_stats.rst
+   * - 23
+     - 7ff2a4f
+     - lane
+     - ``make signoff`` from a clean checkout, release 1.1's lane
+     - +24.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 24,398
+     - 3,665
+     - eco_stats.rst
+   * - 23
+     - 7ff2a4f
+     - top, release 1.1
+     - as run 21, rebuilt and signed off
+     - +56.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 24,727
+     - 3,536
+     - eco_stats.rst
+   * - 23
+     - 7ff2a4f
+     - top, statistics ECO (release 1.2)
+     - ECO on the routed top, GDS, views, whole sign-off
+     - +13.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 25,084
+     - 3,578
+     - eco_stats.rst, release_1.2.rst
