@@ -486,6 +486,5 @@ clean-top:
 	rm -rf $(TOP)
 
 # Project checks and continuous integration
-include eco.mk
 include checks.mk
 include ci.mk

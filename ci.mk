@@ -5,17 +5,12 @@ CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci-function ci-early ci-checks
 
-# Bench, coverage and mutants on the RTL, both levels, and on the patched
-# RTL of release 1.2, where the unpatched release bench runs as well
-ci-function: eco-source
+# Bench, coverage and mutants on the RTL of both levels
+ci-function:
 	@echo "ci: function checks of rxsync"
 	$(SIGNOFF) run signoff/rxsync.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync
 	@echo "ci: function checks of rxsync_lane"
 	$(SIGNOFF) run signoff/rxsync_lane.toml --only lock,design,bench --out $(CI_OUT)/ci_rxsync_lane
-	@echo "ci: function checks of rxsync with the statistics patch"
-	$(SIGNOFF) run signoff/rxsync_stats.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync_stats
-	@echo "ci: release 1.1 bench on rxsync with the statistics patch"
-	$(SIGNOFF) run signoff/rxsync_stats.toml -D bench=release --only design,bench --out $(CI_OUT)/ci_rxsync_stats_release_bench
 
 # Constraints and taps before routing, each level on its placed DEF
 ci-early: $(LANE)/place.odb $(TOP)/place.odb
@@ -35,19 +30,15 @@ ci: tools-check ci-function ci-flow ci-early ci-checks
 # own scripts on the routed layouts. Every step runs; the target fails at
 # the end if any of them failed.
 OWN_CHECKS = lane-check-floorplan top-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
-             lane-check-rc top-check-rc check-flat top-check-ir xprop bench-probe eco-repair \
-             stats-check-floorplan stats-scan-shift stats-check-flat stats-check-ir stats-check-rc stats-xprop stats-bench-probe
+             lane-check-rc top-check-rc check-flat top-check-ir xprop bench-probe eco-repair
 
 .PHONY: signoff
-signoff: lane top handoff stats stats-handoff
+signoff: lane top handoff
 	@failed=""; \
 	$(SIGNOFF) run signoff/rxsync_lane.toml || failed="$$failed rxsync_lane"; \
 	$(SIGNOFF) run signoff/rxsync.toml -j 8 || failed="$$failed rxsync"; \
-	$(SIGNOFF) run signoff/rxsync_stats.toml -j 8 || failed="$$failed rxsync_stats"; \
-	$(SIGNOFF) run signoff/rxsync_stats.toml -D bench=release --only design,bench,gatesim \
-	  --out $(BUILD)/signoff/rxsync_stats_release_bench || failed="$$failed rxsync_stats-release-bench"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels, the statistics ECO and every own script passed"
+	echo "signoff: both levels and every own script passed"

@@ -25,6 +25,7 @@
     "rtl/top/peak_tracker.sv",
     "rtl/top/reset_distribution.sv",
     "rtl/top/sync_control.sv",
+    "rtl/top/sync_stats.sv",
     "rtl/top/sync_regs.sv",
     "rtl/top/vector_normalize.sv",
     "rtl/top/rxsync.sv"
