@@ -20,10 +20,10 @@ CELL_LISTS := $(sort $(wildcard flow/cells/*.txt))
 FLOW_SEED ?=
 LAYOUT_COMMON := flow/common.tcl flow/kit_extract.tcl $(PNR_HOOKS) $(wildcard flow/*.layer_rc.tcl) $(CELL_LISTS) $(TECH)/kit.tcl $(TECH)/rc.tcl $(TECH)/tracks.tcl
 
-.PHONY: all lane lane-tech lane-synth lane-floorplan lane-power lane-scan lane-global-place \
+.PHONY: all lane lane-tech lane-synth lane-floorplan lane-power lane-scan lane-global-place lane-spares \
         lane-stitch lane-place lane-picture lane-cts lane-global-route lane-route lane-eco lane-views lane-abstract \
         lane-equiv top top-synth top-floorplan top-power \
-        top-scan top-global-place top-stitch top-place top-picture top-cts top-global-route top-route top-eco top-views \
+        top-scan top-global-place top-spares top-stitch top-place top-picture top-cts top-global-route top-route top-eco top-views \
         handoff ci ci-flow clean-lane clean-top FORCE
 
 all: lane top
@@ -90,7 +90,13 @@ $(LANE)/global_place.key: $(LANE)/scan.odb flow/global_place.tcl flow/rxsync_lan
 $(LANE)/global_place.odb: $(LANE)/global_place.key
 	$(LANE_ENV) $(call layout,global_place,global_place.tcl)
 
-$(LANE)/stitch.key: $(LANE)/global_place.odb flow/scan_stitch.tcl flow/rxsync_lane.tcl \
+$(LANE)/spares.key: $(LANE)/global_place.odb flow/spares.tcl flow/rxsync_lane.tcl \
+                    constraints/rxsync_lane.func.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(LANE)/spares.odb: $(LANE)/spares.key
+	$(LANE_ENV) $(call layout,spares,spares.tcl)
+
+$(LANE)/stitch.key: $(LANE)/spares.odb flow/scan_stitch.tcl flow/rxsync_lane.tcl \
                     constraints/rxsync_lane.func.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
 	$(key)
 $(LANE)/stitch.odb: $(LANE)/stitch.key
@@ -143,7 +149,11 @@ $(LANE)/equiv.ok: $(LANE)/equiv.key
 	$(LANE_ENV) THREADS=$(THREADS) FLOW_RTL="$(LANE_RTL)" EQUIV_NETLIST=$(LANE)/place.v $(EQUIV_SCRIPT)
 	touch $@
 
-# Pictures of the placed and the routed lane
+# Pictures of the placed and the routed lane, and of its spare clusters
+$(LANE)/final.spares.png: $(LANE)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync_lane FLOW_WORK=$(LANE) FLOW_TECH=$(TECH) FLOW_STAGE=final FLOW_PICTURE=spares \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(LANE)/picture_spares.log 2>&1
+
 $(LANE)/%.png: $(LANE)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync_lane FLOW_WORK=$(LANE) FLOW_TECH=$(TECH) FLOW_STAGE=$* \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(LANE)/picture_$*.log 2>&1
@@ -176,13 +186,14 @@ lane-floorplan: $(LANE)/floorplan.odb
 lane-power: $(LANE)/power.odb
 lane-scan: $(LANE)/scan.odb
 lane-global-place: $(LANE)/global_place.odb
+lane-spares: $(LANE)/spares.odb
 lane-stitch: $(LANE)/stitch.odb
 lane-place: $(LANE)/place.odb
 lane-picture: $(LANE)/place.png
 lane-cts: $(LANE)/cts.odb
 lane-global-route: $(LANE)/global_route.odb
 lane-eco: $(LANE)/final.odb
-lane-route: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/final.png
+lane-route: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/final.png $(LANE)/final.spares.png
 lane-views: $(LANE)/views/rxsync_lane.lef $(LANE_LIBS) $(LANE_HANDOFF_VIEWS)
 lane-abstract: lane-views
 lane-equiv: $(LANE)/equiv.ok
@@ -224,7 +235,13 @@ $(TOP)/global_place.key: $(TOP)/scan.odb flow/global_place.tcl flow/rxsync.tcl \
 $(TOP)/global_place.odb: $(TOP)/global_place.key
 	$(TOP_ENV) $(call layout,global_place,global_place.tcl)
 
-$(TOP)/stitch.key: $(TOP)/global_place.odb flow/scan_stitch.tcl flow/rxsync.tcl \
+$(TOP)/spares.key: $(TOP)/global_place.odb flow/spares.tcl flow/rxsync.tcl \
+                   constraints/rxsync.func.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
+	$(key)
+$(TOP)/spares.odb: $(TOP)/spares.key
+	$(TOP_ENV) $(call layout,spares,spares.tcl)
+
+$(TOP)/stitch.key: $(TOP)/spares.odb flow/scan_stitch.tcl flow/rxsync.tcl \
                    constraints/rxsync.func.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
 	$(key)
 $(TOP)/stitch.odb: $(TOP)/stitch.key
@@ -269,7 +286,16 @@ $(TOP)/gds.key: $(TOP)/final.odb $(LANE)/final.gds flow/gds.tcl $(LAYOUT_COMMON)
 $(TOP)/final.gds: $(TOP)/gds.key
 	$(TOP_ENV) $(call layout,gds,gds.tcl)
 
-# Pictures of the placed and the routed top
+# Pictures of the placed and the routed top, of its cells and lower
+# wiring alone, and of its spare clusters
+$(TOP)/final.cells.png: $(TOP)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync FLOW_WORK=$(TOP) FLOW_TECH=$(TECH) FLOW_STAGE=final FLOW_PICTURE=cells \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(TOP)/picture_cells.log 2>&1
+
+$(TOP)/final.spares.png: $(TOP)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync FLOW_WORK=$(TOP) FLOW_TECH=$(TECH) FLOW_STAGE=final FLOW_PICTURE=spares \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(TOP)/picture_spares.log 2>&1
+
 $(TOP)/%.png: $(TOP)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=rxsync FLOW_WORK=$(TOP) FLOW_TECH=$(TECH) FLOW_STAGE=$* \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit -gui flow/picture.tcl > $(TOP)/picture_$*.log 2>&1
@@ -298,13 +324,14 @@ top-floorplan: $(TOP)/floorplan.odb
 top-power: $(TOP)/power.odb
 top-scan: $(TOP)/scan.odb
 top-global-place: $(TOP)/global_place.odb
+top-spares: $(TOP)/spares.odb
 top-stitch: $(TOP)/stitch.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-eco: $(TOP)/final.odb
-top-route: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
+top-route: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png $(TOP)/final.cells.png $(TOP)/final.spares.png
 top-views: $(TOP)/views/rxsync.lef $(TOP_LIBS) $(TOP_HANDOFF_VIEWS)
 top: top-place top-picture top-route
 
@@ -322,9 +349,10 @@ HANDOFF_CHECKS := flow/check_views.tcl flow/abstract.tcl tests/handoff/check_gds
 # Copy and check one level's views: level, work folder, settings
 define handoff_views
 @mkdir -p $(HANDOFF)
-rm -f $(HANDOFF)/$(1).{gds,v,lef,sdc,spef,func.sdc,shift.sdc} $(HANDOFF)/$(1)_{ss,tt,ff}.lib \
+rm -f $(HANDOFF)/$(1).{gds,v,lef,sdc,spef,func.sdc,shift.sdc,spares.txt} $(HANDOFF)/$(1)_{ss,tt,ff}.lib \
       $(HANDOFF)/$(1)_pg.v $(HANDOFF)/$(1)_rc*.spef
 cp $(2)/final.gds $(HANDOFF)/$(1).gds
+cp $(2)/spares.txt $(HANDOFF)/$(1).spares.txt
 cp $(2)/final.v $(HANDOFF)/$(1).v
 cp $(2)/views/$(1).lef $(2)/views/$(1)_{ss,tt,ff}.lib $(2)/views/$(1)_pg.v $(2)/views/$(1)_rc*.spef \
    $(2)/views/$(1).func.sdc $(2)/views/$(1).shift.sdc $(HANDOFF)/
@@ -344,14 +372,14 @@ $(foreach corner,SS TT FF,$(3) CHECK_VIEWS=$(HANDOFF) CHECK_REWRITTEN=$(2)/views
   | tee -a $(HANDOFF)/$(1).check.log &&) true
 endef
 
-$(HANDOFF)/rxsync_lane.key: $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.def $(LANE)/final.odb \
+$(HANDOFF)/rxsync_lane.key: $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.def $(LANE)/final.odb $(LANE)/spares.txt \
                             $(LANE)/views/rxsync_lane.lef $(LANE_LIBS) $(LANE_HANDOFF_VIEWS) $(HANDOFF_CHECKS) FORCE
 	$(key)
 $(HANDOFF)/rxsync_lane.checked: $(HANDOFF)/rxsync_lane.key
 	$(call handoff_views,rxsync_lane,$(LANE),$(LANE_ENV))
 	touch $@
 
-$(HANDOFF)/rxsync.key: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.def $(TOP)/final.odb \
+$(HANDOFF)/rxsync.key: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.def $(TOP)/final.odb $(TOP)/spares.txt \
                        $(TOP)/views/rxsync.lef $(TOP_LIBS) $(LANE_LIBS) $(TOP_HANDOFF_VIEWS) $(HANDOFF_CHECKS) FORCE
 	$(key)
 $(HANDOFF)/rxsync.checked: $(HANDOFF)/rxsync.key
@@ -486,5 +514,6 @@ clean-top:
 	rm -rf $(TOP)
 
 # Project checks and continuous integration
+
 include checks.mk
 include ci.mk

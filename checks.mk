@@ -544,3 +544,51 @@ top-stage-paths: $(TOP_DIR)/final.odb flow/stage_timing.tcl
 	    > $(CHECKS)/rxsync.paths_$$stage.log 2>&1 || { tail -n 5 $(CHECKS)/rxsync.paths_$$stage.log; exit 1; }; \
 	  grep '^stage_timing' $(CHECKS)/rxsync.paths_$$stage.log; \
 	done
+
+# Spare clusters of each level
+#
+# The record of the spare stage gives each spare's master and place. The
+# check runs on the placed lane in continuous integration and on both final
+# layouts in the sign-off.
+SPARES_ENV = FLOW_TECH=$(TECH) $(PNR_RUN) flow/check_spares.tcl
+.PHONY: lane-check-spares top-check-spares lane-check-spares-place check-spares-bad
+
+$(LANE)/spares.txt: $(LANE)/spares.odb
+$(TOP_DIR)/spares.txt: $(TOP_DIR)/spares.odb
+
+lane-check-spares: $(LANE)/final.odb $(LANE)/spares.txt flow/check_spares.tcl flow/rxsync_lane.tcl flow/cells/spare.txt
+	@mkdir -p $(CHECKS)/rxsync_lane
+	FLOW_LEVEL=rxsync_lane CHECK_LAYOUT=$(LANE)/final.odb CHECK_RECORD=$(LANE)/spares.txt \
+	  $(SPARES_ENV) 2>&1 | tee $(CHECKS)/rxsync_lane/spares.log
+
+lane-check-spares-place: $(LANE)/place.odb $(LANE)/spares.txt flow/check_spares.tcl flow/rxsync_lane.tcl flow/cells/spare.txt
+	@mkdir -p $(CHECKS)/rxsync_lane
+	FLOW_LEVEL=rxsync_lane CHECK_LAYOUT=$(LANE)/place.odb CHECK_RECORD=$(LANE)/spares.txt \
+	  $(SPARES_ENV) 2>&1 | tee $(CHECKS)/rxsync_lane/spares_place.log
+
+top-check-spares: $(TOP_DIR)/final.odb $(TOP_DIR)/spares.txt flow/check_spares.tcl flow/rxsync.tcl flow/cells/spare.txt
+	@mkdir -p $(CHECKS)/rxsync
+	FLOW_LEVEL=rxsync CHECK_LAYOUT=$(TOP_DIR)/final.odb CHECK_RECORD=$(TOP_DIR)/spares.txt \
+	  $(SPARES_ENV) 2>&1 | tee $(CHECKS)/rxsync/spares.log
+
+# The same check on the placed lane with its corner cluster removed and a
+# spare flop taken out of its chain must fail, on both faults
+SPARES_BAD = $(CHECKS)/spares_bad
+
+check-spares-bad: $(LANE)/place.odb $(LANE)/spares.txt tests/faults/break_spares.tcl flow/check_spares.tcl
+	@mkdir -p $(SPARES_BAD)
+	BREAK_LAYOUT=$(LANE)/place.odb BREAK_OUT=$(SPARES_BAD)/place.odb BREAK_CLUSTER=core_r0_c0 \
+	  BREAK_FLOP=spare_core_r2_c2_flop_0 $(PNR_RUN) tests/faults/break_spares.tcl > $(SPARES_BAD)/break.log 2>&1
+	@echo "check-spares-bad: checking $(SPARES_BAD)/place.odb"
+	@if FLOW_LEVEL=rxsync_lane CHECK_LAYOUT=$(SPARES_BAD)/place.odb CHECK_RECORD=$(LANE)/spares.txt \
+	    $(SPARES_ENV) > $(SPARES_BAD)/check.log 2>&1; then \
+	  echo "check-spares-bad: FAIL, the check passed the broken layout"; exit 1; \
+	fi
+	@grep -E 'MISS|FAIL' $(SPARES_BAD)/check.log
+	@grep -q 'MISS  cluster core_r0_c0: spare_core_r0_c0_.* is missing' $(SPARES_BAD)/check.log || \
+	  { echo "check-spares-bad: FAIL, no miss for the removed cluster"; exit 1; }
+	@grep -q 'MISS  reach: [1-9][0-9]* of' $(SPARES_BAD)/check.log || \
+	  { echo "check-spares-bad: FAIL, no miss for the cells that lost their cluster"; exit 1; }
+	@grep -q 'MISS  cluster core_r2_c2: spare_core_r2_c2_flop_0 is not on a whole chain' $(SPARES_BAD)/check.log || \
+	  { echo "check-spares-bad: FAIL, no miss for the flop out of its chain"; exit 1; }
+	@echo "check-spares-bad: PASS, the check failed on the removed cluster and the flop out of its chain"

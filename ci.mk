@@ -21,7 +21,7 @@ ci-early: $(LANE)/place.odb $(TOP)/place.odb
 
 # The project's own checks, each also on a bad input
 ci-checks: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad \
-           bench-probe bench-probe-bad
+           bench-probe bench-probe-bad lane-check-spares-place check-spares-bad
 
 ci: tools-check ci-function ci-flow ci-early ci-checks
 	@echo "ci: 4 passed, 0 failed"
@@ -30,7 +30,8 @@ ci: tools-check ci-function ci-flow ci-early ci-checks
 # own scripts on the routed layouts. Every step runs; the target fails at
 # the end if any of them failed.
 OWN_CHECKS = lane-check-floorplan top-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
-             lane-check-rc top-check-rc check-flat top-check-ir xprop bench-probe eco-repair
+             lane-check-rc top-check-rc check-flat top-check-ir xprop bench-probe eco-repair \
+             lane-check-spares top-check-spares
 
 .PHONY: signoff
 signoff: lane top handoff

@@ -844,11 +844,14 @@ proc output_net {inst} {
 
 # Follow a net to the next link: a scan flop, a lockup latch, a block's
 # chain input or a chain output port
+#
+# The search reaches through whole buffer trees: the lane's valid_delay[2]
+# drives its next link from deep in a repair tree of more than 64 nets.
 proc scan_loads {net} {
     set found {}
     set pending [list $net]
     set seen {}
-    while {[llength $pending] && [llength $seen] < 64} {
+    while {[llength $pending] && [llength $seen] < 4096} {
         set pending [lassign $pending net]
         if {$net eq "NULL" || [dict exists $seen $net]} continue
         dict set seen $net 1

@@ -24,6 +24,15 @@ if {[info exists ::env(FLOW_PICTURE)] && $::env(FLOW_PICTURE) eq "cells"} {
     foreach layer {M6 M7 M8 M9 Pad} { gui::set_display_controls "Layers/$layer" visible false }
     set name $stage.cells
 }
+
+# Mark the spare clusters
+if {[info exists ::env(FLOW_PICTURE)] && $::env(FLOW_PICTURE) eq "spares"} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    select -type Inst -name spare_* -highlight 0
+    set name $stage.spares
+}
 # Under the offscreen platform the first save of a session writes nothing,
 # so a coarse throwaway save goes ahead of the real one.
 save_image -resolution 0.1 $work/$name.scratch.png

@@ -56,6 +56,25 @@ set clock_layers M4-M7
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L
 
+# Spare clusters
+# Over the placed logic: a row along the port registers at the foot of the
+# band, grids west and east of the SRAMs and below the history SRAM, a
+# column in the channel between lanes 1 and 2 (the output path's registers)
+# and clusters at the port registers under the lanes (west to east). Each
+# entry gives name, columns, rows and the box in um.
+set spare_regions {
+    {strip 14 1 {1.08 117.4 477.792 122.0}}
+    {west 2 3 {160.0 125.0 200.0 205.2}}
+    {below 1 2 {196.0 121.0 218.0 162.0}}
+    {east 4 3 {258.0 125.0 350.0 205.2}}
+    {channel 1 4 {233.496 4.05 245.376 116.37}}
+    {foot0 1 1 {47.0 1.08 70.0 4.05}}
+    {foot1 2 1 {167.0 1.08 225.0 4.05}}
+    {foot2 2 1 {242.0 1.08 312.0 4.05}}
+    {foot3 1 1 {408.0 1.08 432.0 4.05}}
+}
+set spare_reach 20.0
+
 # Scan: two chains on the core clock, one on the APB clock. The few
 # sample-clock flops of the top lead the APB chain behind a lockup latch.
 set scan_chains {

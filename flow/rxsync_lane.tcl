@@ -53,6 +53,15 @@ set clock_layers M4-M5
 set place_density 0.55
 set port_buffer BUFx2_ASAP7_75t_L
 
+# Spare clusters
+# A grid over the logic below the SRAM row: name, columns, rows and the box
+# in um. At 26.6 x 17.0 um every point of the box lies within 15.8 um of a
+# cluster's centre.
+set spare_regions {
+    {core 4 4 {1.08 1.08 107.568 69.12}}
+}
+set spare_reach 20.0
+
 # Scan: three chains on the core clock, one on the sample clock
 set scan_chains {
     {clk_core 0}

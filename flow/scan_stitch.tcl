@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage global_place
+load_stage spares
 read_constraints $sdc_func
 set_wires
 
