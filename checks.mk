@@ -441,17 +441,20 @@ ir-bad: $(TOP_DIR)/final.odb $(TOP_DIR)/power_sources.txt $(IR_LANE_REPORT) flow
 # ECO stage on a missed clock
 #
 # The lane's routed layout goes through the ECO stage again against a core
-# clock of 880 ps, which it misses by some ps. The stage must change cells
-# and end with setup met on the tighter clock.
+# clock 8 ps shorter than the routed lane can meet, so that it misses by
+# about 8 ps. The stage must change cells and end with setup met on the
+# tighter clock.
 ECO_CHECK = $(BUILD)/eco
 .PHONY: eco-repair
 
 eco-repair: $(LANE)/route.odb flow/eco.tcl flow/kit_extract.tcl
 	@mkdir -p $(ECO_CHECK)
 	cp $(LANE)/route.odb $(LANE)/route.figures $(LANE)/route.spef $(ECO_CHECK)/
-	sed 's/-period 909 /-period 880 /' constraints/rxsync_lane.func.sdc > $(ECO_CHECK)/tight.sdc
-	@grep -q -- '-period 880 ' $(ECO_CHECK)/tight.sdc || { echo "eco-repair: FAIL, no core clock to tighten"; exit 1; }
-	@echo "eco-repair: ECO of the routed lane against a core clock of 880 ps"
+	@period=$$(awk '$$1 == "setup_slack_ps" { printf "%d", 909 - $$2 - 8 }' $(LANE)/route.figures); \
+	[ -n "$$period" ] || { echo "eco-repair: FAIL, no routed setup slack in $(LANE)/route.figures"; exit 1; }; \
+	sed "s/-period 909 /-period $$period /" constraints/rxsync_lane.func.sdc > $(ECO_CHECK)/tight.sdc; \
+	grep -q -- "-period $$period " $(ECO_CHECK)/tight.sdc || { echo "eco-repair: FAIL, no core clock to tighten"; exit 1; }; \
+	echo "eco-repair: ECO of the routed lane against a core clock of $$period ps"
 	FLOW_LEVEL=rxsync_lane FLOW_WORK=$(ECO_CHECK) FLOW_TECH=$(TECH) FLOW_SDC=$(ECO_CHECK)/tight.sdc \
 	  FLOW_SDC_SHIFT=constraints/rxsync_lane.shift.sdc $(PNR_RUN) -log $(ECO_CHECK)/eco.log flow/eco.tcl > /dev/null
 	@head -2 $(ECO_CHECK)/eco.rpt
