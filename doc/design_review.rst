@@ -240,3 +240,114 @@ release 1.1's routed top, and rows E10 and E11 are faults of the release
      - The README shows the top without the supply nets and the layers
        above M5; runs/ keeps the routed picture with the grid.
      - README picture (``make stats-route``)
+
+Release 1.3 change
+------------------
+
+Release 1.3 folds release 1.2 into the RTL and adds spare cells at both
+levels, so the plan of the change was reviewed as an architecture change
+before the layout ran. Rows N1 to N3 restate the findings on release 1.2's
+record, README, ECO stage and pictures, read against its run 23. Rows S1
+to S5 are the failing cases worked through the plan of release 1.3, and
+rows F1 to F3 were found on the first runs of the spare stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - The extra mutant draw ``--seed 2`` left eight survivors in release
+       1.1 logic with neither a test nor an argument, and a write in the
+       cycle of a count (on STAT_PLATEAU and STAT_START) and a FIFO
+       overflow during a plateau were never tried.
+     - medium
+     - The bench takes checks for them (testbench document, Mutant
+       survivors).
+     - sign-off ``mutants`` at the default draw and ``--seed 2``
+       (runs/release_1.3.rst)
+   * - N2
+     - The interface left open whether a plateau test in flight at a flush
+       may start a plateau after it, which the RTL does in some timings.
+     - low
+     - The RTL stays as it is. The interface states what it does, as the
+       first candidate fix for a metal-only ECO (Interface, Detection
+       statistics).
+     - the interface document
+   * - N3
+     - The README opened with three paragraphs of release history before
+       its targets.
+     - low
+     - A table of releases (release, commit, change, run) stands ahead of
+       the history, and the table of targets gives the current release's
+       figures.
+     - README
+   * - S1
+     - Spares inserted between global placement and the scan stitch with
+       dont_touch on every spare: the stitch cannot connect a spare flop's
+       SE, SI or QN, the tree builder stops on a dont_touch sink, and
+       shift-mode hold repair cannot buffer a spare flop's scan path. "The
+       nearest ``clk_core`` leaf" names a tree that does not exist yet.
+     - high
+     - Spare flops take CLK on the ``clk_core`` net before the tree and
+       SE, SI and QN in the stitch, and carry no dont_touch. Only the gates,
+       the hold buffer, the ties and the tie nets are dont_touch.
+     - ``make lane-scan-shift top-scan-shift``, the clock tree stage, and
+       ``make lane-check-spares top-check-spares``
+   * - S2
+     - One rule of tied inputs and open outputs for every spare next to
+       "the flops join a chain": a spare flop with SE tied captures D in
+       shift and breaks the shift, or the check flags every flop.
+     - high
+     - The flops have their own rule (D tied, CLK on ``clk_core``, SE on
+       ``scan_en``, SI and QN in a chain), and the check tests each rule.
+     - ``make check-spares-bad`` and the spare check on both final
+       layouts; the scan shift
+   * - S3
+     - An early sign-off judges no spare (``--early`` runs only lock, sdc,
+       constrained, exceptions and taps), and the four-state simulation
+       runs on the RTL.
+     - medium
+     - A routed trial draw of each level with spares is signed off with
+       ``--only equiv,rtl,gatesim,structure,crossings,constrained``, with
+       the scan shift and the CI equivalence proof beside it.
+     - the trial's record (runs/release_1.3.rst)
+   * - S4
+     - 12 to 16 clusters at the top miss the 20 um rule along the strip of
+       port registers above the lanes.
+     - medium
+     - The top has a row along the strip and grids over the centre's
+       logic (rxsync specification, Release 1.3: an ECO-ready base).
+     - the spare check's reach item at the top
+   * - S5
+     - A trial of sign-off's ``frozen`` check with a routing-only change
+       passes by construction and tests the command, not the design.
+     - low
+     - Dropped. The first metal-only ECO rehearses its own script on a
+       copy before its change.
+     - that later job
+   * - F1
+     - Each tie net took its tie cell's name, and the sign-off's netlist
+       reader refused the routed lane (a cell and a wire of one name).
+     - high
+     - Tie nets end in ``_high`` and ``_low``.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` of the trial draw
+   * - F2
+     - The plan's strip and centre grid (20 to 26 clusters) leave the
+       output path's registers in the channel between lanes 1 and 2, the
+       port registers under the lanes, and the logic beside the SRAMs up
+       to 120 um from a cluster.
+     - medium
+     - The top's regions follow its placed logic: 44 clusters.
+     - the spare check's reach item at the top
+   * - F3
+     - The project's floorplan and scan check followed a chain through at
+       most 64 nets of buffers, and lost chain 1 of the lane where a flop
+       drives its next link from deep in a repair tree.
+     - low
+     - The search reaches through 4,096 nets.
+     - ``make lane-check-floorplan`` (CI)

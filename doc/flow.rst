@@ -192,6 +192,10 @@ level's build folder.
      - ``lane-global-place``
      - ``flow/global_place.tcl``
      - ``global_place.odb``
+   * - spare clusters
+     - ``lane-spares``
+     - ``flow/spares.tcl``
+     - ``spares.odb``, the spare record ``spares.txt``
    * - scan stitch and scan-enable tree
      - ``lane-stitch``
      - ``flow/scan_stitch.tcl``
@@ -236,55 +240,33 @@ later stages read the lane's Liberty at each corner, so the lane must reach
 its views first. The lane's equivalence to the RTL (``make lane-equiv``)
 runs on ``place.v``, which is also what CI proves.
 
-Functional ECO on a frozen layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-A change after the layout is frozen is made on the routed database, as
-release 1.2 adds its statistics counters to release 1.1 (rxsync
-specification, Release 1.2: detection statistics). The released RTL, bench
-and stage scripts stay as they are, so make rebuilds the frozen databases,
-and the ECO's stages write into ``build/rxsync_stats/``.
+The spare stage inserts clusters of spare cells at the level's own top,
+after global placement, so that a later change can be made in metal and
+vias alone (rxsync specification, Release 1.3: an ECO-ready base). The
+mix is the cell list ``flow/cells/spare.txt``, the regions and the reach
+are the level's settings ``spare_regions`` and ``spare_reach``. For a new
+block, take the regions from its first global or detailed placement: a
+region is a box over placed logic, split into equal columns and rows, and
+the reach sets the largest pitch. Run ``make lane-check-spares`` on the
+placed layout (``lane-check-spares-place``) before routing, since a cell
+outside every cluster's reach shows there first.
 
-.. list-table::
-   :header-rows: 1
+The stage records each spare's master, place and orientation in
+``spares.txt``, and the spare check holds the final layout to it. Keep
+spares out of any later step that removes or moves cells: detailed
+placement leaves FIXED cells in place, and repair, resizing and fill leave
+dont_touch cells alone, but a script of your own that deletes unloaded
+cells or buffers would take the spares with it.
 
-   * - Stage
-     - Make target
-     - Script
-     - Saves
-   * - patched RTL and bench
-     - ``eco-source``
-     - ``eco/rtl.patch``, ``eco/tb.patch``
-     - ``build/eco/src/``
-   * - synthesis of the patched top, the reference for equivalence
-     - ``stats-synth``
-     - ``tools/synth.tcl``
-     - ``synth.v``, hints
-   * - synthesis of the patch alone
-     - ``stats-patch``
-     - ``tools/patch_synth.tcl``, ``eco/stats_join.sv``,
-       ``eco/stats_join.sdc``
-     - ``patch/stats_join.v``
-   * - ECO on the routed top of release 1.1
-     - ``stats-route``
-     - ``flow/stats_eco.tcl``
-     - ``final.*``, ``stitch.log``, ``stats_eco.rpt`` (cells added,
-       resized, removed and moved, nets routed again)
-   * - GDS, views, hand-off and its checks
-     - ``stats-route``, ``stats-views``, ``stats-handoff``
-     - as for the top
-     - ``build/handoff_stats/``
-
-The ECO stage locks every start cell before it places anything and bars
-every start cell from resizing before it repairs, so that legalization,
-setup and hold repair touch new cells only. It clears fill within 10 um of
-the patch's centre and nowhere else, and it routes only the nets whose pins
-changed, with a second route of any net that the router's wiring check
-faults. Fill that is placed again in the cleared sites may reuse a name of
-release 1.1, which the stage's report counts apart. The sign-off
-configuration ``signoff/rxsync_stats.toml`` judges the result with the
-limits of release 1.1 and a ``[frozen]`` table, and ``make signoff`` runs
-the project's own checks on the ECO'd top as well (``stats-checks``).
+A change after masks rewires spares and routes the changed nets again,
+with no fill, placement or new-cell repair. The database refuses to
+connect or disconnect a pin on a dont_touch net, so the change must take
+dont_touch off the tie net and the spare that it uses first. Release 1.2's
+functional ECO, which placed new cells on release 1.1's routed top, stays
+in its own commit (7ff2a4f) as an example of a change with new cells.
 
 Content keys
 ~~~~~~~~~~~~

@@ -324,6 +324,42 @@ new flops on chain 1, which held 2,221 flops in release 1.1 (runs 19 and
 Chain 2 crosses from ``clk_sample`` to ``pclk`` behind a lockup latch, so
 drive both clocks from the same shift clock, in phase.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a later change in metal and
+vias alone (rxsync specification, Release 1.3: an ECO-ready base): 16
+clusters in each lane and 44 in the top, 15 cells each. Every spare is an
+instance of the hand-off netlists (``rxsync.v``, ``rxsync_pg.v``,
+``rxsync_lane.v``, ``rxsync_lane_pg.v``) under the name
+``spare_<cluster>_<cell>``, and ``rxsync.spares.txt`` and
+``rxsync_lane.spares.txt`` in the hand-off folder give each one's master,
+place (um) and orientation. In the chip a lane's spares sit under the
+lane's instance, for example ``u_lane2/spare_core_r1_c3_nor2_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Pins
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``,
+       ``inv_1``, ``aoi21``, ``oai21``, ``xnor2``, ``buf``, ``hold``
+     - every input on the cluster's tie net ``spare_<cluster>_low`` or
+       ``spare_<cluster>_high``, every output open
+   * - ``flop_0``, ``flop_1`` (SDFHx1)
+     - D on the low or the high tie, CLK on a ``clk_core`` leaf, SE on
+       ``scan_en``, SI and QN in a ``clk_core`` chain
+   * - ``tie_hi``, ``tie_lo``
+     - drive the cluster's two tie nets
+
+The lane's clusters are ``core_r<row>_c<column>``, a 4 x 4 grid from the
+south-west. The top's are ``strip_c0`` to ``strip_c13`` along the port
+registers above the lanes, ``west_*`` and ``below_*`` west of the SRAMs,
+``east_*`` east of them, ``channel_r0_c0`` to ``channel_r3_c0`` in the
+channel between lanes 1 and 2, and ``foot0_c0`` to ``foot3_c0`` in the rows
+under the lanes. The spare flops are scanned and timed like any other, and
+with ``scan_en`` at 0 they hold their tied value.
+
 Views and constraints
 ---------------------
 

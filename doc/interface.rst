@@ -335,8 +335,9 @@ then changes nothing, a read returns 0.
 Detection statistics
 ~~~~~~~~~~~~~~~~~~~~
 
-The three statistics counters exist from release 1.2 on. In release 1.1
-their addresses are unlisted and read 0. Firmware reads them to set THRESH
+The three statistics counters exist from release 1.2 on, and from release
+1.3 on they are part of the RTL. In release 1.1 their addresses are
+unlisted and read 0. Firmware reads them to set THRESH
 and MIN_POWER in the field, where false alarms and missed packets trade
 against each other.
 
@@ -374,6 +375,24 @@ A stream is always ended from stream (5), so its end never counts. As a
 result STAT_PLATEAU = STAT_START + STAT_MISS holds whenever the control has
 been in idle, search or stream since the cycle before, provided no counter
 has stopped at 0xFFFF or been written since the last core reset.
+
+A plateau test that is in flight at a flush can still start a plateau
+after it. The flush begins in the core cycle in which the control sees the
+synchronized sample reset or a lane's overflow flag. At the end of that
+cycle the control returns to search (to idle if ENABLE is clear), and the
+flush signal to the lanes and the combiner rises in the next cycle. A
+plateau test result presented in the flush cycle is lost, and results of
+later cycles are cleared while the flush lasts. The result presented in the
+cycle after the flush cycle was registered before the flush rose, and the
+control, now in search, acts on it: if it passes, the control enters
+plateau and STAT_PLATEAU counts one more. This can happen only in one phase
+of the three-cycle frame, on a frame that carried a sample step, whatever
+the state before the flush. The next plateau test comes from a sample
+written after the flush, when the fill counter still holds P at zero, so
+that test fails and STAT_MISS counts the plateau. Until that sample arrives,
+STATE reads plateau and STAT_PLATEAU exceeds STAT_START + STAT_MISS by one.
+Release 1.3 keeps this behaviour. Dropping the result of the cycle after a
+flush is the first candidate fix for a metal-only change on this release.
 
 Bits 15:0 hold the count and bits 31:16 read 0. A count stops at 0xFFFF. A
 write loads bits 15:0 with ``pstrb`` honoured per byte, so firmware clears a

@@ -545,76 +545,235 @@ CORDIC, at most 28% of the cells at each level.
 Release 1.2: detection statistics
 ---------------------------------
 
-Release 1.2 adds the three statistics counters of the interface document
-(Interface, Detection statistics) to release 1.1, whose layout was frozen.
-The change is made as an ECO on the routed top of release 1.1, so the lanes,
-the top's floorplan, placement and clock tree and every other net stay as
-they are.
+Release 1.2 (commit 7ff2a4f) added the three statistics counters of the
+interface document (Interface, Detection statistics) to release 1.1 by an
+ECO on release 1.1's routed top. A new unit ``sync_stats`` inside
+``sync_regs`` holds the counters and a copy of STATE from the cycle before
+(51 flops), and the read multiplexer of ``sync_regs`` gains the words 0x034
+to 0x03C. The ECO placed the synthesized patch beside the registers that it
+serves, hung its flops on existing clock, reset and ``scan_en`` leaves,
+stitched them into ``clk_core`` chain 1 and routed only the changed nets.
+It added 357 cells, 12 of them hold buffers, and routed 534 nets again. The
+ECO stage, its sign-off configuration and its goals stay in that commit,
+which rebuilds release 1.2.
 
-In the RTL, a new unit ``sync_stats`` inside ``sync_regs`` holds the
-counters and a copy of STATE from the cycle before (51 flops in all), and
-the read multiplexer of ``sync_regs`` gains the three words 0x034 to 0x03C.
-The release 1.1 RTL and bench are not edited: the change is a patch of each
-in ``eco/``, which make applies to a copy in the build folder.
+Release 1.3: an ECO-ready base
+------------------------------
 
-In the layout, the ECO stage (``flow/stats_eco.tcl``) works in a folder of
-its own and takes these steps:
+Release 1.2 showed that a change after the layout is frozen costs new cells,
+and so every base layer, even for three counters. Release 1.3 is a new base
+on which the next changes are made in metal and vias alone. Its RTL is
+release 1.1's with release 1.2's statistics patch applied, so its function
+is release 1.2's. Both levels carry spare cells and go through the whole
+flow and sign-off again.
 
-#. Load the routed top of release 1.1 and lock every cell in place.
-#. Read the patch, which is ``sync_stats`` and its join to the frozen
-   netlist (``eco/stats_join.sv``) synthesized alone. The join takes each
-   input from the QN pin of a register of release 1.1 and ORs the counter
-   words into the D pins of ``core_rdata[15:0]`` in the cycle in which a
-   read is captured.
-#. Create the patch's cells next to the registers that they serve, with
-   the flops swapped for their scan twins, and legalize them into free and
-   fill sites within 10 um of the centre, the only fill that is cleared.
-#. Hang the new flops on the nearest ungated ``clk_core`` leaves, six at
-   most a leaf, their reset inputs on the nearest core reset nets of the
-   right polarity, and SE on the nearest ``scan_en`` leaves, five at most a
-   leaf, which keeps each leaf within the tree's fanout of 24.
-#. Stitch the new flops into the ``clk_core`` chain that passes nearest,
-   in front of a flop that is no synchronizer's second stage, ordered leaf
-   by leaf so that the scan path changes leaf only a few times.
-#. Route the changed nets again, time the result on the kit's extraction,
-   and repair setup to the flow's margin and hold below the ECO floor with
-   new cells only, since every start cell is barred from resizing.
+Spare clusters
+~~~~~~~~~~~~~~
 
-The patch is synthesized for the core period with 380 ps of uncertainty.
-Its new flops hang on existing leaves whose latencies differ by up to 60 ps
-near the patch, and on the first trial the synthesis estimate of a counter
-path read 734 ps against 1,023 ps on the extracted layout. With the clock's
-own 30 ps of uncertainty the counters met the period by 145 ps in
-synthesis and missed it by 192 ps in the layout. The larger uncertainty makes
-synthesis build the counters' carry chains with lookahead.
-
-The sign-off configuration of release 1.2 (``signoff/rxsync_stats.toml``)
-has the limits of release 1.1 and a ``[frozen]`` table that keeps ports,
-pins, pin order, outline and placement of release 1.1's routed top. Its
-goals bound the cells added and the nets routed again, each from three
-parts:
+The layout flow inserts the spares at each level's own top, in clusters of
+15 base Vt cells at about x1 drive. The mix (``flow/cells/spare.txt``)
+covers the usual late fixes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Goal
-     - Patch
-     - Repair
-     - Allowance
-     - Bound
-   * - cells_added
-     - 345 cells of the synthesized patch (51 scan flops)
-     - 22: twice the 11 hold buffers that the top's clock tree stage gave
-       51 scan flops (0.22 a flop)
-     - none, since a ripped-up net adds no cell
-     - 367
-   * - nets_rerouted
-     - 420: 345 new nets and 75 existing ones that gain or lose a pin
-       (33 register outputs, 16 read data nets, 9 clock leaves, 3 reset
-       nets, 13 ``scan_en`` leaves and the chain's joint)
-     - 22, one net a repair buffer
-     - 126: 30% of the changed nets, for neighbours that the router rips
-       up; a trial of the stage ripped up 98
-     - 568
+   * - Cells
+     - Master
+     - Inputs
+     - Reason
+   * - 2 NAND2, 2 NOR2
+     - NAND2x1, NOR2x1
+     - tie-low, tie-high
+     - a qualifying term on a state transition or an enable, either polarity
+   * - AOI21, OAI21
+     - AOI21x1, OAI21x1
+     - tie-high, tie-low
+     - a term and a qualifier in one level, as synthesis builds next-state
+       logic
+   * - XNOR2
+     - XNOR2x1
+     - tie-high
+     - a compare bit, or a bit inverted under a control
+   * - 2 inverters
+     - INVx1
+     - tie-low
+     - an inverted or swapped bit
+   * - buffer
+     - BUFx2 (the smallest buffer)
+     - tie-low
+     - a split load or a longer wire after the change
+   * - hold buffer
+     - HB1xp67
+     - tie-high
+     - a hold repair after the change, which a metal-only ECO cannot place
+       new cells for
+   * - 2 scan flops
+     - SDFHx1, the design's scan flop
+     - D tied, one each
+     - a register bit; each stays scanned and timed
+   * - tie-high, tie-low
+     - TIEHIx1, TIELOx1
+     - none
+     - the cluster's own constants, and a constant for the change
 
-The ECO's record compares these bounds with the result.
+The smaller xp33 drives are barred from the whole flow for their pin access,
+and no master in the mix is on that list. Each tie cell drives 11 inputs of
+its own cluster.
+
+The gates and the hold buffer have every input on a tie cell of their own
+cluster and every output open. The spare flops have D tied, CLK on the
+``clk_core`` net as synthesis left it, SE on ``scan_en``, and SI and QN
+free for the scan stitch. Every spare is placed FIXED. The gates, the hold
+buffer, the tie cells and their two tie nets are dont_touch. The flops and
+their nets are not, because the stitch must connect them, the clock tree
+builder stops on a dont_touch sink, and shift-mode hold repair may buffer
+their scan paths like any other. Instance names are
+``spare_<cluster>_<cell>`` (for example ``spare_core_r2_c1_nand2_0``), and
+the tie nets are ``spare_<cluster>_high`` and ``spare_<cluster>_low``. A
+net never takes an instance's name, since a netlist reader refuses a cell
+and a wire of one name.
+
+A later change must take dont_touch off the tie net and the spare that it
+rewires, since the database refuses to connect or disconnect a pin on a
+dont_touch net.
+
+Cluster pitch
+~~~~~~~~~~~~~
+
+A spare is useful only where a change can afford the wire to it and back.
+At SS an x1 output (INVx1: 35 ps at 5.76 fF, 64 ps at 11.52 fF, from 10 ps
+input edges) drives about 5.1 ps/fF, and the kit's M2 and M3 wire is
+0.16 fF/um, so each micron of detour costs about 0.8 ps. The wire to the
+spare and back is allowed 45 ps, 5% of the 909 ps period, which is about one
+x1 gate at a fanout of four. That is 56 um of detour, or 28 um of Manhattan
+wire each way. A cell at 20 um in a straight line from a cluster's centre is
+at most 28 um of Manhattan wire from it, so every logic cell must lie within
+20 um of a complete cluster (``spare_reach``).
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters lie over the area where each level's logic is placed. Each
+region of the level's settings (``spare_regions``) is split into equal
+columns and rows with a cluster at each centre, and a centre that falls on
+a block or an SRAM, halo included, is left out. The stage legalizes each
+cluster's cells into the nearest free sites around its centre, clear of
+taps and fixed cells, in four rows of about 2 um.
+
+In a lane, the logic fills the core below the SRAM row (106.5 x 68.0 um).
+A 4 x 4 grid gives a pitch of 26.6 x 17.0 um and leaves no point of it more
+than 15.8 um from a cluster's centre.
+
+The top's logic lies in several places, which the first placement with
+spares showed (the placed top of release 1.3's first run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Clusters
+     - What lies there
+   * - strip
+     - 1.1 to 477.8, 117.4 to 122.0
+     - 14 in a row, 34 um apart
+     - the lanes' port registers, at the foot of the band over the whole
+       width
+   * - west
+     - 160 to 200, 125 to 205.2
+     - 2 x 3
+     - combiner and peak tracker, west of the history SRAM
+   * - below
+     - 196 to 218, 121 to 162
+     - 1 x 2
+     - logic under the history SRAM, beside the west output SRAM
+   * - east
+     - 258 to 350, 125 to 205.2
+     - 4 x 3
+     - CORDIC, NCO, control and register file, east of the output SRAMs
+   * - channel
+     - the channel between lanes 1 and 2
+     - 1 x 4
+     - the output path's registers (about 200 flops) on the way to the
+       demodulator pins
+   * - foot0 to foot3
+     - the rows under the lanes, at the rx and centre pins
+     - 1, 2, 2 and 1
+     - port buffers and the output port registers at the south edge
+
+That is 44 clusters, against about 20 to 26 that the plan estimated from
+the strip and the centre alone. The channel and the rows under the lanes
+hold real logic (the output path's registers and clock gates), and the
+centre block is split by the SRAMs into a west and an east part with
+narrow necks, so a grid over the whole centre reaches neither well. On the
+first placement no judged cell was farther than 17.5 um from a cluster.
+
+Buffers, inverters and delay cells outside every region are repair's
+repeaters on wires across the empty band, to the pins on the north edge and
+down the other lane channels. They are counted apart and not judged,
+because a change takes its spare at the logic at either end of such a wire.
+
+Spare share and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization is measured on the synthesized netlist, so the spares
+do not change it. The table gives it with the spares' area added as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of cells
+     - Spare area
+     - Share of cell area
+     - Starting utilization, without and with spares
+   * - lane
+     - 16
+     - 240
+     - 0.98%
+     - 28.7 um2
+     - 0.78%
+     - 53.0%, 53.2%
+   * - top
+     - 44
+     - 660
+     - 2.7%
+     - 78.9 um2
+     - 2.2%
+     - 56.8%, 56.9%
+
+The shares are of the final layouts' cells (run 24). The top's starting
+utilization counts the lanes as blocks.
+
+How the flow keeps the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs after global placement and
+before the scan stitch, detailed placement and the clock tree, and writes a
+record of every spare's master, place and orientation (``spares.txt`` in
+the level's build folder). Later stages keep the spares as follows.
+
+- Detailed placement and legalization never move a FIXED cell.
+- Repair, resizing and the timing ECO never touch a dont_touch cell or net,
+  so the gates, the hold buffer, the ties and the tie nets keep their
+  masters and connections. The spare flops are free to be resized, but the
+  check on the final layout holds them to the recorded master.
+- Fill and decap go only into free sites.
+- The scan stitch links the spare flops with the other ``clk_core`` flops
+  by location, and the clock tree takes them as sinks.
+
+The check ``make lane-check-spares top-check-spares`` reads each level's
+final layout against the record: every cluster holds its full mix with the
+recorded masters and places, every gate and the hold buffer has its inputs
+on its own cluster's ties and its outputs open, every spare flop has D
+tied, CLK from ``clk_core``, SE from ``scan_en`` and lies on a whole
+``clk_core`` chain, and every judged logic cell lies within 20 um of a
+complete cluster. ``make check-spares-bad`` shows it failing on a placed
+lane with its corner cluster removed and a spare flop taken out of its
+chain.
+
+The first metal-only ECO on this base is a later job. It will rehearse its
+own script on a copy before the change: no fill, placement or new-cell
+repair, only spares rewired and the changed nets routed again.
