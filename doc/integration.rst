@@ -13,12 +13,11 @@ specification and the interface (rxsync specification, all sections;
 rxsync interface, all sections). This document gives what you need to
 place, feed, clock, reset, test and time the macro in the chip.
 
-Release 1.2 adds three statistics registers to release 1.1 by an ECO on
-the top's routed layout (rxsync specification, Release 1.2: detection
-statistics). The lanes, the outline, the pins and every cell of release 1.1
-keep their places, so this document holds for both releases. The views
-described here come from the ECO'd top, with the lanes' views of release
-1.1, and the figures behind them stand in the README (rxsync, Targets).
+This document describes release 1.3, which holds the statistics registers
+of release 1.2 in its RTL and spare cells at both levels (rxsync
+specification, Release 1.3: an ECO-ready base). The outline and the pins
+are those of release 1.1 and 1.2. The figures behind the views stand in
+the README (rxsync, Targets).
 
 Outline and pins
 ----------------
@@ -196,8 +195,8 @@ Each clock enters the macro with a tree that balances the lanes' registers
 with the top's. The Liberty views give each clock pin's insertion delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's tree
 must allow for at the demodulator and front-end registers. At zero input
-slew, the top's Liberty views give the following, the same to 1 ps for
-the layouts of run 21 (release 1.1) and for the ECO'd top of release 1.2:
+slew, the top's Liberty views give the following, read on the layouts of run 21
+(release 1.1), not yet read again on release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +292,8 @@ controlled from the pins during test. The reset synchronizers are the only
 flops without scan.
 
 The scan flops have an inverting output, so each chain inverts at every
-flop. Chain lengths below are those of release 1.2. The ECO put its 51
-new flops on chain 1, which held 2,221 flops in release 1.1 (runs 19 and
-21), and left every other chain as it was.
+flop. Chain lengths below are those of release 1.3 (run 25), spare flops
+included.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +305,7 @@ new flops on chain 1, which held 2,221 flops in release 1.1 (runs 19 and
    * - 0, 1
      - top
      - ``clk_core``
-     - 2,220 and 2,272
+     - 2,290 and 2,290
    * - 2
      - top
      - ``clk_sample``, then ``pclk``
@@ -315,7 +313,7 @@ new flops on chain 1, which held 2,221 flops in release 1.1 (runs 19 and
    * - 3 + 4k, 4 + 4k, 5 + 4k (k = 0 to 3)
      - lane k
      - ``clk_core``
-     - 1,493, 1,493 and 1,494
+     - 1,504, 1,504 and 1,504
    * - 6 + 4k
      - lane k
      - ``clk_sample``
@@ -356,19 +354,17 @@ The lane's clusters are ``core_r<row>_c<column>``, a 4 x 4 grid from the
 south-west. The top's are ``strip_c0`` to ``strip_c13`` along the port
 registers above the lanes, ``west_*`` and ``below_*`` west of the SRAMs,
 ``east_*`` east of them, ``channel_r0_c0`` to ``channel_r3_c0`` in the
-channel between lanes 1 and 2, and ``foot0_c0`` to ``foot3_c0`` in the rows
-under the lanes. The spare flops are scanned and timed like any other, and
+channel between lanes 1 and 2, and ``foot0_c0``, ``foot1_c0``, ``foot1_c1``,
+``foot2_c0``, ``foot2_c1`` and ``foot3_c0`` in the rows under the lanes. The spare flops are scanned and timed like any other, and
 with ``scan_en`` at 0 they hold their tied value.
 
 Views and constraints
 ---------------------
 
-``make handoff`` writes every view of both levels of release 1.1 into
-``build/handoff/``, and ``make stats-handoff`` the views of release 1.2's
-ECO'd top into ``build/handoff_stats/``. Each view is checked against the
+``make handoff`` writes every view of both levels into
+``build/handoff/``, with each level's spare record. Each view is checked against the
 routed run that made it. The checks are listed
-in the flow guide (rxsync layout flow, Hand-off views). The chip uses the
-top's views of release 1.2, with the lane's views of release 1.1. The lane's views are needed only for timing across the
+in the flow guide (rxsync layout flow, Hand-off views). The lane's views are needed only for timing across the
 hierarchy and for the block's own rebuild.
 
 .. list-table::

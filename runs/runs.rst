@@ -372,3 +372,51 @@ The record of each run is in the file named in the last column.
      - 25,084
      - 3,578
      - eco_stats.rst, release_1.2.rst
+   * - 24
+     - a28b821
+     - lane, with spares
+     - GDS, views, trial draw and whole sign-off
+     - +30.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 24,468
+     - 3,680
+     - release_1.3.rst
+   * - 24
+     - a28b821
+     - top, with spares
+     - GDS, views, trial draw and whole sign-off
+     - +32.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,606
+     - 3,730
+     - release_1.3.rst
+   * - 25
+     - daf2905
+     - lane, release 1.3
+     - ``make signoff`` from a clean checkout
+     - +30.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 24,468
+     - 3,680
+     - release_1.3.rst
+   * - 25
+     - daf2905
+     - top, release 1.3
+     - ``make signoff`` from a clean checkout
+     - +32.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,606
+     - 3,730
+     - release_1.3.rst
