@@ -14,9 +14,9 @@ How it was run
    an empty folder, ran ``make signoff`` (59 minutes, run 25): both levels
    to GDS with spares, their hand-off views and checks, the whole sign-off
    of ``rxsync_lane`` and ``rxsync``, and every project script.
-2. ``signoff run signoff/rxsync_lane.toml --release`` then ran on that
-   clone's build. ``signoff run signoff/rxsync.toml --release`` was started
-   after it (see What stays open).
+2. ``signoff run signoff/rxsync_lane.toml --release`` and then
+   ``signoff run signoff/rxsync.toml --release`` ran on that clone's
+   build, one after the other.
 
 Run 25 gave the same layouts as run 24 (the main build of a28b821): the
 top's ``final.def`` and the lane's ``final.gds`` are identical byte for
@@ -31,9 +31,11 @@ Sign-off
    SIGNOFF PASS rxsync: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    signoff: both levels and every own script passed
 
-``--release`` on the lane::
+``--release`` on each level::
 
    SIGNOFF PASS rxsync_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rxsync: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 runs/signoff/rxsync_lane.txt and runs/signoff/rxsync.txt hold every check
 line of run 25. The project scripts of run 25: floorplan and scan targets
@@ -235,8 +237,6 @@ What stays open
 
 ``signoff/pending`` is empty.
 
-- ``signoff run --release`` on the top was still running when this record
-  was written; its verdict is not recorded here.
 - The top has 44 spare clusters (2.48% of its cells), against about 20 to
   26 that the plan estimated, because the output path's registers in the
   channel between lanes 1 and 2 and the port logic under the lanes need
