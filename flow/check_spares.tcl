@@ -55,6 +55,42 @@ foreach line [split [read $channel] \n] {
 close $channel
 if {![dict size $placed]} { error "check_spares: no cluster in $record_file" }
 
+# Read the spares that a change uses, one "cluster cell master" a line
+set used {}
+set used_file [expr {[info exists ::env(CHECK_USED)] ? $::env(CHECK_USED) : ""}]
+if {$used_file ne ""} {
+    set channel [open $used_file]
+    set number 0
+    set used_names {}
+    foreach line [split [read $channel] \n] {
+        incr number
+        set text [string trim [lindex [split $line #] 0]]
+        if {$text eq ""} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $text -> cluster kind master]} {
+            error "check_spares: unreadable line $number in $used_file: $line"
+        }
+        if {![dict exists $placed $cluster $kind]} {
+            error "check_spares: line $number of $used_file names $cluster $kind, which the spare record does not hold"
+        }
+        if {[dict exists $used $cluster $kind]} { error "check_spares: line $number of $used_file names $cluster $kind again" }
+        set recorded [lindex [dict get $placed $cluster $kind] 0]
+        if {$master ne $recorded} {
+            error "check_spares: line $number of $used_file gives $cluster $kind as $master, the spare record as $recorded"
+        }
+        if {![dict exists $mix $kind] || [lindex [dict get $mix $kind] 1] eq "tie" || [string match SDFH* $recorded]} {
+            error "check_spares: line $number of $used_file names $cluster $kind, but only gates and the hold buffer are judged in use"
+        }
+        dict set used $cluster $kind $master
+        lappend used_names "$cluster $kind"
+    }
+    close $channel
+    if {![llength $used_names]} { error "check_spares: no spare in $used_file" }
+    puts "check_spares: in use by the change, from $used_file: [join $used_names {, }]"
+}
+
+# Kinds of the mix, the cell names without their number
+set kinds [lsort -unique [lmap kind [dict keys $mix] { regsub {_\d+$} $kind {} }]]
+
 # Driver of a net: an output pin or an input port
 proc driver_of {net} {
     foreach bterm [$net getBTerms] {
@@ -64,6 +100,25 @@ proc driver_of {net} {
         if {[$iterm isOutputSignal]} { return [list pin $iterm] }
     }
     return ""
+}
+
+# Tie net of any spare cluster
+proc is_spare_tie {net} {
+    if {[regexp {^spare_.*_(high|low)$} [$net getName]]} { return 1 }
+    set driver [driver_of $net]
+    expr {[lindex $driver 0] eq "pin" && [regexp {^spare_.*_tie_(hi|lo)$} [[[lindex $driver 1] getInst] getName]]}
+}
+
+# Loads on a net besides the given pin
+proc net_loads {net iterm} {
+    set loads 0
+    foreach other [$net getITerms] {
+        if {$other ne $iterm && ![$other isOutputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+    }
+    return $loads
 }
 
 proc is_repeater {inst} {
@@ -156,6 +211,7 @@ foreach entry $scan_chains {
 # Check each cluster: masters, places, ties and pins
 set centres {}
 set complete {}
+set hold_places {}
 set spare_cells 0
 set spare_area 0.0
 dict for {cluster cells} $placed {
@@ -216,17 +272,65 @@ dict for {cluster cells} $placed {
             } elseif {$first ni $core_chains} {
                 lappend cluster_misses "$name is on chain $first, not a core clock chain"
             }
+        } elseif {[dict exists $used $cluster $kind]} {
+            # Gate in use: every input on a driven logic net, the output loaded
+            set cell_misses {}
+            set still_tied 1
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+                set pin "$name/[$mterm getName]"
+                set net [$iterm getNet]
+                if {[$mterm getIoType] eq "INPUT"} {
+                    if {$net ne $tied || $tied eq ""} { set still_tied 0 }
+                    if {$net eq "NULL"} {
+                        lappend cell_misses "$pin is open"
+                    } elseif {[is_spare_tie $net]} {
+                        lappend cell_misses "$pin is still on the tie net [$net getName]"
+                    } elseif {[driver_of $net] eq ""} {
+                        lappend cell_misses "$pin is on [$net getName], which nothing drives"
+                    }
+                } elseif {$net eq "NULL" || ![net_loads $net $iterm]} {
+                    lappend cell_misses "$pin drives no load"
+                } else {
+                    set still_tied 0
+                    set drivers 0
+                    foreach other [$net getITerms] {
+                        if {$other ne $iterm && [$other isOutputSignal]} { incr drivers }
+                    }
+                    foreach bterm [$net getBTerms] {
+                        if {[$bterm getIoType] eq "INPUT"} { incr drivers }
+                    }
+                    if {$drivers} { lappend cell_misses "$pin is not the only driver of [$net getName]" }
+                }
+            }
+            if {$still_tied} {
+                set cluster_misses [linsert $cluster_misses 0 "$name is on the used list but still tied and open"]
+            } else {
+                lappend cluster_misses {*}$cell_misses
+            }
         } else {
             # Gate: every input on its tie, every output open
+            set cell_misses {}
+            set wiring {}
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
                 set net [$iterm getNet]
                 if {[$mterm getIoType] eq "INPUT"} {
-                    if {$net ne $tied || $tied eq ""} { lappend cluster_misses "$name/[$mterm getName] is not on the cluster's $tie tie" }
+                    if {$net ne $tied || $tied eq ""} { lappend cell_misses "$name/[$mterm getName] is not on the cluster's $tie tie" }
+                    if {$net ne "NULL" && ![is_spare_tie $net]} { lappend wiring "[$mterm getName] on [$net getName]" }
                 } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-                    lappend cluster_misses "$name/[$mterm getName] is not open"
+                    lappend cell_misses "$name/[$mterm getName] is not open"
+                    lappend wiring "[$mterm getName] drives [$net getName]"
                 }
+            }
+
+            # Name a spare that a change wired up without listing it
+            if {[llength $wiring]} {
+                set cluster_misses [linsert $cluster_misses 0 "$name is wired as logic ([join $wiring {, }]) but not on the used list"]
+            } else {
+                lappend cluster_misses {*}$cell_misses
             }
         }
     }
@@ -242,11 +346,36 @@ dict for {cluster cells} $placed {
     }
 
     if {$found} { dict set centres $cluster [list [expr {$sum_x / $found}] [expr {$sum_y / $found}]] }
-    if {![llength $cluster_misses]} {
+
+    # Count a cluster complete while it keeps an unused cell of every kind
+    set given [expr {[dict exists $used $cluster] ? [dict keys [dict get $used $cluster]] : {}}]
+    set spent {}
+    foreach kind $kinds {
+        set left 0
+        foreach cell [dict keys $mix] {
+            if {[regsub {_\d+$} $cell {}] eq $kind && $cell ni $given} { incr left }
+        }
+        if {!$left} { lappend spent $kind }
+    }
+    if {![llength $cluster_misses] && ![llength $spent]} {
         lappend complete $cluster
     }
-    result "cluster $cluster" [expr {![llength $cluster_misses]}] \
-        [expr {[llength $cluster_misses] ? [join [lrange $cluster_misses 0 4] {; }] : "[dict size $mix] cells, ties, pins and places as the stage gave them"}]
+
+    # Keep the place of each unused hold buffer in a sound cluster
+    set hold [$block findInst "spare_${cluster}_hold"]
+    if {![llength $cluster_misses] && $hold ne "NULL" && "hold" ni $given} {
+        set box [$hold getBBox]
+        lappend hold_places [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    if {[llength $cluster_misses]} {
+        set text [join [lrange $cluster_misses 0 4] {; }]
+    } elseif {[llength $given]} {
+        set text "[dict size $mix] cells and places as the stage gave them, [llength $given] in use as logic ([join $given {, }]), the rest tied and open, "
+        append text [expr {[llength $spent] ? "no longer complete (no unused [join $spent {, }])" : "still complete with an unused cell of every kind"}]
+    } else {
+        set text "[dict size $mix] cells, ties, pins and places as the stage gave them"
+    }
+    result "cluster $cluster" [expr {![llength $cluster_misses]}] $text
 }
 
 # Spare cells that no record names
@@ -272,6 +401,13 @@ foreach region $spare_regions {
     lassign [lindex $region 3] x0 y0 x1 y1
     lappend region_boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {$value * $units} }]
 }
+set hold_used 0
+dict for {cluster cells} $used {
+    if {[dict exists $cells hold]} { set hold_used 1 }
+}
+set hold_worst 0
+set hold_worst_cell ""
+set hold_far 0
 set repeaters_apart {}
 set worst_apart 0
 set far_apart 0
@@ -318,6 +454,21 @@ foreach inst [$block getInsts] {
         set worst $nearest
         set worst_cell [$inst getName]
     }
+
+    # Measure the reach of unused hold buffers alone once a change takes one
+    if {$hold_used} {
+        set nearest_hold Inf
+        foreach place $hold_places {
+            lassign $place hx hy
+            set distance [expr {hypot($x - $hx, $y - $hy)}]
+            if {$distance < $nearest_hold} { set nearest_hold $distance }
+        }
+        if {$nearest_hold > $hold_worst} {
+            set hold_worst $nearest_hold
+            set hold_worst_cell [$inst getName]
+        }
+        if {$nearest_hold > $reach} { incr hold_far }
+    }
     if {$nearest > $reach} {
         incr far
         if {$far <= 5} {
@@ -331,6 +482,11 @@ puts [format "check_spares: ----  reach: %d buffers, inverters and delay cells o
     [llength $repeaters_apart] $far_apart [expr {$worst_apart eq "Inf" ? -1 : $worst_apart / $units}] [expr {[llength $repeaters_apart] ? " ([join [lrange $repeaters_apart 0 7] {, }][expr {[llength $repeaters_apart] > 8 ? ", ..." : ""}])" : ""}]]
 result "reach" [expr {$far == 0}] [format "%d of %d judged logic cells farther than %.1f um from a complete cluster, farthest %s at %.1f um" \
     $far [expr {$logic - [llength $repeaters_apart]}] $spare_reach $worst_cell [expr {$worst eq "Inf" ? -1 : $worst / $units}]]
+if {$hold_used} {
+    puts [format "check_spares: ----  hold reach: %d unused hold buffers, %d of %d judged logic cells farther than %.1f um from one, farthest %s at %.1f um" \
+        [llength $hold_places] $hold_far [expr {$logic - [llength $repeaters_apart]}] $spare_reach $hold_worst_cell \
+        [expr {$hold_worst eq "Inf" ? -1 : $hold_worst / $units}]]
+}
 
 puts [format "check_spares: %d clusters, %d complete, %d spare cells (%.2f%% of %d cells), %.1f um2 (%.2f%% of the cell area)" \
     [dict size $placed] [llength $complete] $spare_cells [expr {100.0 * $spare_cells / ($logic + $spare_cells)}] \
