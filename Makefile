@@ -516,4 +516,5 @@ clean-top:
 # Project checks and continuous integration
 
 include checks.mk
+include eco.mk
 include ci.mk
