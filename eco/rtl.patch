@@ -1,12 +1,18 @@
 --- a/rtl/top/sync_control.sv
 +++ b/rtl/top/sync_control.sv
-@@ -157,6 +157,13 @@
+@@ -157,6 +157,19 @@
      end
    end
  
-+  // Check that a flush holds the control in idle or search
++  // Check that a flush holds the control in idle or search. A core reset
++  // sets both, and the check waits for one, since a simulation may start
++  // from random register values.
++  logic reset_seen = 1'b0;
++
 +  always_ff @(posedge clk) begin
-+    if (!reset && ctrl_flush) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end else if (reset_seen && ctrl_flush) begin
 +      assert (state == IDLE || state == SEARCH);
 +    end
 +  end
@@ -14,7 +20,7 @@
    // Offsets of the reference
    logic [10:0] peak_lag;
    logic [23:0] edge_base;
-@@ -292,7 +299,7 @@
+@@ -292,7 +305,7 @@
          end
  
          SEARCH: begin
