@@ -351,3 +351,106 @@ rows F1 to F3 were found on the first runs of the spare stage.
      - low
      - The search reaches through 4,096 nets.
      - ``make lane-check-floorplan`` (CI)
+
+Release 1.4 change
+------------------
+
+Release 1.4 fixes the control's plateau test after a flush in metal
+alone, on release 1.3's routed top, so the plan of the change was reviewed
+before the ECO ran. Rows M1 to M4 are findings on release 1.3's README,
+record, spare pictures, spare stage and check, and sign-off excerpts, read
+against its run 25. Rows V1 to V4 are the failing cases worked through the
+plan of release 1.4. Rows G1 and G2 were found on the rehearsals of the ECO
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Release 1.3's bench pins today's outcome of a flush with a plateau
+       test in flight, which release 1.4 removes.
+     - medium
+     - The bench patch turns that check to the fixed outcome; the base
+       bench keeps it, so both releases stay tested.
+     - sign-off ``bench`` of ``rxsync`` and ``rxsync_flush``, both in CI
+   * - M2
+     - The spare check requires every cluster to be complete, which a used
+       cluster is not.
+     - high
+     - The check reads the list of used spares, judges them as connected
+       logic, and counts a cluster complete while it holds an unused cell
+       of every kind.
+     - ``make flush-spares flush-spares-bad``
+   * - M3
+     - Flat hold at FF is +3.5 ps across a lane edge, and the ECO must not
+       lower it.
+     - medium
+     - The change stays inside the control, away from the lane edges; the
+       record states the figure before and after.
+     - ``make flush-check-flat``
+   * - M4
+     - 316 repeaters of the top lie outside every spare region, 20 of
+       them beyond 20 um of a cluster.
+     - low
+     - Stands as stated in the README; the integration notes say that a
+       change on such a wire has no spare within reach.
+     - the spare check's unjudged item
+   * - V1
+     - A point whose slack only exceeds the 45 ps wire detour fails: one
+       x1 gate at a fanout of four costs about 45 ps more, and the new path
+       from the ``ctrl_flush`` register was not judged.
+     - high
+     - The point is chosen where the slack covers the detour plus each
+       spare gate at its routed load, on the gated path and the
+       ``ctrl_flush`` path, and sign-off timing on the rehearsed copy
+       confirms it.
+     - the rehearsal's timing and the release run's ``slack``
+   * - V2
+     - Freezing M5 and above fails a correct change: the metric nets and
+       ``ctrl_flush``'s wire to the lanes run on M5 and above, and the
+       router rewrites each touched net's whole wire.
+     - high
+     - Nets local to the control are tapped, and the frozen layers come
+       from the rehearsal.
+     - the ``frozen`` check's layer items and the record's list of
+       changed layers
+   * - V3
+     - The bench cannot assert on ``ctrl_flush`` and the control's state,
+       which are not ports, and STATE over APB is slower than a flush.
+     - medium
+     - The property is an assertion in the patched control; the bench
+       checks the fix at the ports.
+     - the patched bench and the assertion in its RTL runs
+   * - V4
+     - A used cluster is no longer complete, so cells near it lie 23 to
+       34 um from a complete cluster and the spare check fails on a
+       correct change.
+     - high
+     - Gates come only from kinds that a cluster holds twice, and
+       completeness is by kind.
+     - ``make flush-spares`` on the ECO'd top, and
+       ``make flush-spares-bad``
+   * - G1
+     - The tapped net ``_06475_`` ran on M5 and M6 in release 1.3, so
+       removing its wire changes those layers whatever the new route is.
+     - low
+     - The touched nets are routed on M2 to M6 and M7 and above are
+       frozen. A rehearsal on the OR3's ``metric_valid`` input kept every
+       touched wire on M1 to M4, but rewires a register of the combiner,
+       which the plan keeps out of the change.
+     - the record of the rehearsals (runs/release_1.4.rst)
+   * - G2
+     - A change that uses a cluster's only hold buffer leaves the cluster
+       incomplete, and the reach item then fails around it (237 cells up
+       to 25.6 um from a complete cluster, on a trial copy).
+     - low
+     - Release 1.4 needs no hold buffer (hold at FF gains 16.8 ps on the
+       gated path). A later change that needs one reports the reach of
+       hold buffers alone.
+     - the spare check's hold-reach item

@@ -261,12 +261,70 @@ placement leaves FIXED cells in place, and repair, resizing and fill leave
 dont_touch cells alone, but a script of your own that deletes unloaded
 cells or buffers would take the spares with it.
 
-A change after masks rewires spares and routes the changed nets again,
-with no fill, placement or new-cell repair. The database refuses to
-connect or disconnect a pin on a dont_touch net, so the change must take
-dont_touch off the tie net and the spare that it uses first. Release 1.2's
-functional ECO, which placed new cells on release 1.1's routed top, stays
-in its own commit (7ff2a4f) as an example of a change with new cells.
+Release 1.2's functional ECO, which placed new cells on release 1.1's
+routed top, stays in its own commit (7ff2a4f) as an example of a change
+with new cells. A change after masks uses the spares alone, as the next
+section describes.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A fix after masks rewires spare cells on the released routed layout and
+routes only the nets that it touches. Release 1.4 made the first one
+(rxsync specification, Release 1.4: a metal-only fix on release 1.3), and
+its files are the pattern for the next.
+
+1. Choose the point. Find the net that carries the term to be changed, by
+   evaluating candidate nets of the released netlist over the registers
+   that feed them, and prefer a net whose driver and loads are local and
+   that feeds nothing but the term. Read the routed slack through it at
+   SS and FF. The path must keep the 45 ps detour of the spare plan plus
+   each spare gate's delay at its routed load, and so must the new path
+   from each signal that the term brings in. Take gates only from kinds
+   that a cluster holds twice, from the nearest cluster.
+2. Write the RTL change as a patch in ``eco/`` that says exactly what the
+   gates do, so that the equivalence proof needs no argument about
+   unreachable states, and the bench change as a second patch. Make
+   applies both to copies in ``build/eco/src``, synthesizes the patched
+   RTL for the equivalence proof, and leaves the released files as they
+   are, so the release still rebuilds from the same commit.
+3. List the change in a change file (``eco/flush_change.txt``): the
+   spares, the released cells that it rewires with their masters, each
+   connection in order, and the routing layers of the touched nets. List
+   the used spares in ``eco/flush_spares.txt``. The ECO stage
+   (``flow/metal_eco.tcl``) refuses a change whose spares differ from the
+   list, or whose cells no longer have the masters given.
+4. Rehearse (``make flush-rehearsal``). The stage runs on another copy of
+   the start database and sign-off times the result. Its report
+   (``eco.rpt``) gives every touched net, every other net whose wire
+   changed, the layers of each before and after, the slack at SS and FF,
+   and the worst path through each spare input.
+5. Freeze what the rehearsal left alone. The change's sign-off
+   configuration keeps placement, clock tree, ports, pins, pin order,
+   outline and the base layers, freezes every metal and via layer that no
+   touched or rerouted net uses, and sets goals of no added, removed,
+   resized or moved cell and a ceiling on rerouted nets. Set the touched
+   nets' routing layers to the layers left free.
+6. Run the stage in the build (``make flush-route``) and sign off the
+   change with every project check of the top on the ECO'd layout.
+
+The stage reads the start database and its extraction, lifts dont_touch
+from the cell and the nets of each edit and sets it again (the database
+refuses to connect or disconnect a pin on a dont_touch net), removes the wires of every
+net whose pins changed, and routes those nets with
+``global_route -start_incremental`` and ``-end_incremental`` around the
+edits, then ``detailed_route``. Antennas are cured with metal bridges and
+without timing, since any other cure adds cells. A pin without a way in
+(DRT-1231) on a net that was not touched stops the router: the stage
+removes that net's wire too and routes again, three times at most, and
+reports such nets as freed. It runs no repair, fill or placement, and it
+stops on any router marker, wiring fault, antenna fault or changed cell.
+
+The router may move neighbouring wires to make room, and the clock
+trunks among them. Those nets count as rerouted, in the stage's report and
+in sign-off's ``frozen`` figures. Lowering the design's top routing layer
+on a routed database reroutes every net above it, so limit the touched
+nets with their own routing layers instead.
 
 Content keys
 ~~~~~~~~~~~~

@@ -358,11 +358,27 @@ channel between lanes 1 and 2, and ``foot0_c0``, ``foot1_c0``, ``foot1_c1``,
 ``foot2_c0``, ``foot2_c1`` and ``foot3_c0`` in the rows under the lanes. The spare flops are scanned and timed like any other, and
 with ``scan_en`` at 0 they hold their tied value.
 
+Some wires of the top cross stretches that hold no logic, such as the
+band between the SRAMs and the lanes, and their repeaters lie outside
+every spare region: 316 buffers, inverters and delay cells, 20 of them
+more than 20 um from a cluster (up to 86 um). A change on such a wire has
+no spare within reach, and would need new cells.
+
+Release 1.4 uses two of the top's spares, ``spare_below_r1_c0_nor2_0``
+and ``spare_below_r1_c0_inv_0``, as logic of the control (rxsync
+specification, Release 1.4: a metal-only fix on release 1.3). The other
+658 spare cells of the top and every spare of the lanes remain, and
+``below_r1_c0`` still holds an unused cell of every kind.
+
 Views and constraints
 ---------------------
 
-``make handoff`` writes every view of both levels into
-``build/handoff/``, with each level's spare record. Each view is checked against the
+``make handoff`` writes every view of both levels of release 1.3 into
+``build/handoff/``, with each level's spare record. ``make flush-handoff``
+writes the views of release 1.4's top into ``build/handoff_flush/`` under
+the same names, with the spare record and ``rxsync.spares_used.txt``, the
+list of the spares that the change uses. Release 1.4 takes the lanes'
+views of release 1.3 unchanged. Each view is checked against the
 routed run that made it. The checks are listed
 in the flow guide (rxsync layout flow, Hand-off views). The lane's views are needed only for timing across the
 hierarchy and for the block's own rebuild.

@@ -391,8 +391,16 @@ the state before the flush. The next plateau test comes from a sample
 written after the flush, when the fill counter still holds P at zero, so
 that test fails and STAT_MISS counts the plateau. Until that sample arrives,
 STATE reads plateau and STAT_PLATEAU exceeds STAT_START + STAT_MISS by one.
-Release 1.3 keeps this behaviour. Dropping the result of the cycle after a
-flush is the first candidate fix for a metal-only change on this release.
+Release 1.3 behaves this way.
+
+Release 1.4 drops that result. The control ignores the plateau test while
+the flush signal is high, from the cycle after the flush cycle to the end of
+the flush, so no plateau starts from a result registered before the flush.
+After any flush, whether from ``rst_sample_n``, a sample FIFO overflow or a
+core reset, the control reads search (idle with ENABLE clear), and
+STAT_PLATEAU = STAT_START + STAT_MISS holds whenever STATE reads idle or
+search, under the same provisos as above. Nothing else differs between the
+two releases.
 
 Bits 15:0 hold the count and bits 31:16 read 0. A count stops at 0xFFFF. A
 write loads bits 15:0 with ``pstrb`` honoured per byte, so firmware clears a

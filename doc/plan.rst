@@ -777,3 +777,128 @@ chain.
 The first metal-only ECO on this base is a later job. It will rehearse its
 own script on a copy before the change: no fill, placement or new-cell
 repair, only spares rewired and the changed nets routed again.
+
+Release 1.4: a metal-only fix on release 1.3
+--------------------------------------------
+
+Release 1.3 keeps a known fault of the control. A plateau test result that
+was registered before a flush reaches the control in the cycle after the
+flush cycle, when the control is already in search, and can start a
+plateau that no sample after the flush supports (Interface, Detection
+statistics). Release 1.4 drops that result and changes nothing else. The
+fix is made on release 1.3's routed top in metal and vias alone, with two
+spare gates, and neither lane is touched.
+
+The change
+~~~~~~~~~~
+
+The control's plateau test is qualified with the registered flush
+``ctrl_flush``, which is high from the cycle after the flush cycle to the
+end of the flush. In the RTL the search state's test becomes
+``metric_valid && metric_plateau && !ctrl_flush``. No flop is needed,
+because ``ctrl_flush`` is already a register.
+
+In release 1.3's netlist the test is one net, ``_06475_``, driven by the
+OR3 ``_24258_``. Evaluated over its inputs it is
+``!(metric_valid && metric_plateau && state == SEARCH)``, so it is low
+exactly when the search state's test passes, and it feeds only what that
+test does: the next state, ``plateau_step`` and the clock gate of
+``plateau_count``. Its driver and its six loads are cells of the control,
+between (200.8, 130.9) and (212.2, 153.4) um. The change moves the OR3's
+output to a new net and drives ``_06475_`` again through a NOR2 with
+``ctrl_flush`` and an inverter, so that the net stays high while the flush
+runs. The netlist offers the test low-active and ``ctrl_flush`` high-active
+(the output of the inverter ``_23778_`` beside the flush register, the net
+``_05994_``), so the term costs a NOR2 and an inverter. ``_05994_`` is the
+net of the flush signal's tree nearest the control: the register's own net
+has the other polarity, and the next net, behind the BUFx10 ``rebuffer656``,
+runs to the lanes' pins.
+
+Because the gated net feeds nothing but the search state's test, the RTL
+patch (``eco/rtl.patch``) states exactly what the gates do, and the
+equivalence proof needs no argument about unreachable states. The patched
+control also carries an assertion that the control is in idle or search
+whenever ``ctrl_flush`` is high. The bench checks the fix at the ports
+(Verification tolerances).
+
+The metric nets themselves were not rewired. Rewiring the OR3's
+``metric_valid`` input instead was rehearsed too: it keeps every touched
+wire on M1 to M4, but it changes the fan-out of a register of the
+combiner, which this plan keeps out of the change. The record of the
+release compares both.
+
+Spares and slack budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change takes one NOR2 and one inverter, kinds that every cluster
+holds twice, from ``below_r1_c0``, the cluster nearest the OR3. The used
+cluster then still holds an unused cell of every kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Kind
+     - Place (um)
+     - Connects to
+     - Distance (um, Manhattan)
+   * - ``spare_below_r1_c0_nor2_0``
+     - NOR2x1
+     - (207.20, 151.20)
+     - the OR3 ``_24258_`` and the inverter ``_23778_``
+     - 4.9 and 23.6
+   * - ``spare_below_r1_c0_inv_0``
+     - INVx1
+     - (206.12, 151.74)
+     - the loads of ``_06475_``
+     - 4.3 to 24.7
+
+The path through the OR3 may spend the 45 ps detour of the spare plan
+(Cluster pitch) plus the delay of each spare gate at its routed load.
+Release 1.3's routed slack at SS through the OR3's output is +215.1 ps,
+on the path from ``state[2]`` to ``state[0]``. The new path from the flush
+register through ``_23778_`` and the NOR2 starts earlier: release 1.3
+gives +429.2 ps from that register to the state, and its new wire of about
+24 um and the two gates cost less than the 215 ps that it arrives ahead of
+the OR3's output. Hold only gains, since both paths get longer
+(+55.0 ps at FF through the OR3's output in release 1.3).
+
+Sign-off timing on the rehearsed copy confirmed the choice (Records). The
+gated path keeps +155.7 ps at SS, so the detour and both gates cost
+59.4 ps, and the worst setup and hold of the top are release 1.3's.
+
+Layers and goals
+~~~~~~~~~~~~~~~~
+
+The ECO stage (``make flush-route``, ``flow/metal_eco.tcl``) reads a copy
+of release 1.3's routed top as its own start database, rewires the spares
+as ``eco/flush_change.txt`` lists, removes the wires of every net whose
+pins changed and routes those nets again. It places, sizes, adds and
+removes no cell, runs no repair and touches neither fill nor the grid.
+``eco/flush_spares.txt`` names the spares that the change uses.
+
+The touched nets are the OR3's new output net, the NOR2's output net,
+``_06475_``, ``_05994_`` and the cluster's two tie nets, which lose the
+spares' inputs. ``_06475_`` spans 22 um of height and ran on M5 and M6 in
+release 1.3, so removing its wire changes those layers whatever route
+follows. The touched nets are therefore routed on M2 to M6, and the
+rehearsal moved no other net. The sign-off configuration of the release
+freezes M7, M8 and M9 with the vias V6 to V9 and the pad layer, and keeps
+placement, clock tree, ports, pins, pin order, outline and every base
+layer. Its goals allow no cell to be added, removed, resized or moved, and
+at most 16 rerouted nets: the 6 touched nets and 10 neighbours that the
+router may move.
+
+Spare check after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare check reads the list of used spares (``make flush-spares``).
+A listed spare must keep its master and place, have no input on a tie net
+or open, and drive a load. Every other spare is judged as before. A
+cluster counts as complete while it holds at least one unused cell of
+every kind, so ``below_r1_c0`` still counts after giving a NOR2 and an
+inverter, and the reach rule is unchanged. If a change used a cluster's
+only hold buffer, that cluster would no longer be complete, and the check
+reports the reach of the unused hold buffers on their own.
+``make flush-spares-bad`` runs the check with the first used spare left
+off the list, where it must fail and name that spare.
