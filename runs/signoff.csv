@@ -14,6 +14,21 @@ rxsync,setup_slack_ns,0.033042
 rxsync,synth_cells,21515
 rxsync,timed_endpoints,20877
 rxsync,wire_length_um,276914
+rxsync_flush,bench_readout_cycles_per_sample,3
+rxsync_flush,bench_start_latency_cycles,13
+rxsync_flush,cell_area_um2,3729.68
+rxsync_flush,core_area_um2,97306.5
+rxsync_flush,die_area_um2,98781.7
+rxsync_flush,excepted_endpoints,292
+rxsync_flush,exceptions,20
+rxsync_flush,hold_slack_ns,0.005044
+rxsync_flush,max_delays_ns,0.9
+rxsync_flush,period_ns,0.909
+rxsync_flush,power_mw,219.309
+rxsync_flush,setup_slack_ns,0.033042
+rxsync_flush,synth_cells,21822
+rxsync_flush,timed_endpoints,20877
+rxsync_flush,wire_length_um,276947
 rxsync_lane,bench_cycles,34466
 rxsync_lane,cell_area_um2,3680.2
 rxsync_lane,core_area_um2,7130.44
