@@ -117,7 +117,7 @@ flush-rehearsal: $(FLUSH)/start.odb $(FLUSH)/start.spef $(FLUSH_CHANGE) $(FLUSH_
 flush-synth: $(FLUSH)/synth.v
 flush-route: $(FLUSH)/final.odb $(FLUSH)/final.gds $(FLUSH)/final.png $(FLUSH)/final.eco.png
 flush-views: $(FLUSH)/views/rxsync.lef $(FLUSH_LIBS) $(FLUSH_HANDOFF_VIEWS)
-flush: flush-synth flush-route flush-views
+flush: eco-source flush-synth flush-route flush-views
 
 # Hand-off views of the ECO'd top, checked as release 1.3's are, with the
 # list of the spares that the change used
