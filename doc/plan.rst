@@ -774,9 +774,9 @@ complete cluster. ``make check-spares-bad`` shows it failing on a placed
 lane with its corner cluster removed and a spare flop taken out of its
 chain.
 
-The first metal-only ECO on this base is a later job. It will rehearse its
-own script on a copy before the change: no fill, placement or new-cell
-repair, only spares rewired and the changed nets routed again.
+Release 1.4 is the first metal-only ECO on this base, and the spare check
+learns there which spares a change has used (Release 1.4: a metal-only fix
+on release 1.3).
 
 Release 1.4: a metal-only fix on release 1.3
 --------------------------------------------
