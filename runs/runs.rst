@@ -420,3 +420,42 @@ The record of each run is in the file named in the last column.
      - 26,606
      - 3,730
      - release_1.3.rst
+   * - 26
+     - b51f555
+     - top, release 1.4
+     - rehearsal of the metal-only ECO on a copy, sign-off timing
+     - +32.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,606
+     - 3,730
+     - release_1.4.rst
+   * - 27
+     - acf9715
+     - top, release 1.4
+     - ECO in the main build, project checks, whole sign-off (record row
+       missing)
+     - +32.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,606
+     - 3,730
+     - release_1.4.rst
+   * - 28
+     - dcbe952
+     - lane, top and top with the ECO, release 1.4
+     - ``make signoff`` from a clean clone (``rxsync_flush`` failed on a
+       missing bench copy), then ``--release`` on ``rxsync_flush`` and
+       ``rxsync_lane``
+     - +32.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,606
+     - 3,730
+     - release_1.4.rst
