@@ -1,7 +1,10 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit dcbe952. It fixes the control's plateau test
+Release 1.4 is commit 56f405e, the commit of run 29, whose ``make
+signoff`` from a clean checkout signed off all three configurations in one
+piece. Its design, flow, bench and sign-off files are those of dcbe952;
+the commits after dcbe952 add records only. It fixes the control's plateau test
 after a flush in metal and vias alone, on release 1.3's routed top, with
 two spare gates (rxsync specification, Release 1.4: a metal-only fix on
 release 1.3). Neither lane is touched, and the same commit rebuilds
@@ -37,8 +40,18 @@ How it was run
    stage key and only copied the patched bench. ``signoff run
    signoff/rxsync_flush.toml --release``, a whole sign-off with the release
    bars, and ``signoff run signoff/rxsync_lane.toml --release`` ran on
-   that build, one after the other. Release 1.4 is dcbe952. No single
-   ``make signoff`` from a clean checkout of dcbe952 ran in one piece.
+   that build, one after the other, and both passed.
+5. Run 29: a new clone of 56f405e beside the locked limits, with
+   ``build/`` an empty folder, ran ``make signoff`` in one piece (112
+   minutes): SIGNOFF PASS for ``rxsync_lane`` (29 checks), ``rxsync``
+   (release 1.3's top, 30 checks) and ``rxsync_flush`` (release 1.4's top,
+   32 checks), and every project script passed on the base and on the
+   ECO'd top. ``signoff run signoff/rxsync_lane.toml --release`` and then
+   ``signoff run signoff/rxsync_flush.toml --release`` ran on that build,
+   one after the other. Every check line and figure of run 29's sign-offs
+   equals run 28's, and the DEF, GDS and netlists of both levels and of
+   the ECO'd top are byte for byte run 28's; only the order in which the
+   parallel checks ended, and the dates in the SPEF headers, differ.
 
 The rehearsal
 -------------
@@ -134,7 +147,38 @@ plan keeps out of the change (design review, G1).
 Sign-off
 --------
 
-Run 28's ``make signoff``::
+Run 29's ``make signoff`` from a clean checkout of 56f405e, in one
+piece::
+
+   SIGNOFF PASS rxsync_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxsync: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rxsync_flush: 32 passed; not applicable: antenna, rebuilt
+   signoff: both levels, the flush ECO and every own script passed
+
+Every project script of that run passed on the base and on the ECO'd top,
+as make runs them: ``lane-check-floorplan`` (67 items),
+``top-check-floorplan`` (119), ``lane-scan-shift`` (4 chains),
+``top-scan-shift`` (19), ``lane-check-targets``, ``top-check-targets``,
+``lane-check-rc``, ``top-check-rc``, ``check-flat``, ``top-check-ir``,
+``xprop``, ``bench-probe``, ``eco-repair``, ``lane-check-spares``,
+``top-check-spares``, and on the ECO'd top ``flush-check-floorplan``,
+``flush-scan-shift``, ``flush-check-targets``, ``flush-check-flat``,
+``flush-check-ir``, ``flush-check-rc``, ``flush-xprop``,
+``flush-bench-probe``, ``flush-spares`` (the spare check with the used
+list) and ``flush-spares-bad`` (that check's failure on a list with a used
+spare left off). ``--release`` on that build, one configuration after the
+other::
+
+   SIGNOFF PASS rxsync_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       15 of 15 items passed, 112 s
+   PASS  mutants      2 of 2 items passed, 2788 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 419 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rxsync_flush: 32 passed; not applicable: antenna, rebuilt
+
+Run 28's ``make signoff``, on the same design files but for the make
+prerequisite that dcbe952 added::
 
    SIGNOFF PASS rxsync_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS rxsync: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -142,19 +186,9 @@ Run 28's ``make signoff``::
            error run: the design's bench: there is no file build/eco/src/tb/rxsync_tb.sv
    signoff: failed: rxsync_flush
 
-Every project script of that run passed. After the fix of dcbe952,
-``--release`` on each configuration::
-
-   PASS  frozen       15 of 15 items passed, 96 s
-   PASS  mutants      2 of 2 items passed, 2756 s
-   PASS  goals        9 of 9 items passed, 0 s
-   PASS  faults       2 of 2 items passed, 454 s
-   PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS rxsync_flush: 32 passed; not applicable: antenna, rebuilt
-   SIGNOFF PASS rxsync_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-runs/signoff/rxsync_lane.txt, runs/signoff/rxsync.txt and
-runs/signoff/rxsync_flush.txt hold every check line. The ``faults`` check
+runs/signoff/rxsync_lane.txt and runs/signoff/rxsync.txt hold every check
+line of run 29's ``make signoff``, and runs/signoff/rxsync_flush.txt every
+check line of run 29's ``--release`` on ``rxsync_flush``. The ``faults`` check
 planted the new term held at 1 (release 1.3's behaviour) and at 0, and
 the bench failed on each. Run 27, the whole sign-off of the same layout in
 the main build, passed every check but ``record``, which found no row for
@@ -186,15 +220,16 @@ Before and after
 ----------------
 
 Release 1.3's figures are run 25's (``make signoff`` from a clean checkout
-of daf2905). Release 1.4's are run 28's, and each project figure comes
-from the make target named.
+of daf2905). Release 1.4's are run 29's (``make signoff`` from a clean
+checkout of 56f405e), each equal to run 28's, and each project figure
+comes from the make target named.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.3 (daf2905, run 25)
-     - Release 1.4 (dcbe952, run 28)
+     - Release 1.4 (56f405e, run 29)
      - Command
    * - setup at SS, top
      - +33.0 ps
@@ -303,7 +338,8 @@ Picture
 -------
 
 runs/rxsync_flush_final.eco.png shows the six touched nets (highlighted)
-over the cells around ``below_r1_c0`` (run 28), framed on every cell that
+over the cells around ``below_r1_c0`` (run 28; run 29 drew the same
+picture, byte for byte), framed on every cell that
 they connect. The OR3 and the two spares lie near the top of the frame,
 two of ``_06475_``'s loads and the inverter at the flush register about
 20 um below them, ``_05994_``'s other loads at the bottom, and an output

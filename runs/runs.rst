@@ -459,3 +459,17 @@ The record of each run is in the file named in the last column.
      - 26,606
      - 3,730
      - release_1.4.rst
+   * - 29
+     - 56f405e
+     - lane, top and top with the ECO, release 1.4
+     - ``make signoff`` from a clean checkout, in one piece (all three
+       configurations and every project script pass), then ``--release``
+       on ``rxsync_lane`` and ``rxsync_flush``
+     - +32.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,606
+     - 3,730
+     - release_1.4.rst
