@@ -552,8 +552,13 @@ top-stage-paths: $(TOP_DIR)/final.odb flow/stage_timing.tcl
 #
 # The record of the spare stage gives each spare's master and place. The
 # check runs on the placed lane in continuous integration and on both final
-# layouts in the sign-off.
+# layouts in the sign-off. The top's check also reads the list of spares
+# that metal-only changes use (SPARES_USED), one "cluster cell master" a
+# line. It holds each listed spare to connected logic and every other spare
+# to its ties, and counts a cluster complete while it keeps an unused cell
+# of every kind.
 SPARES_ENV = FLOW_TECH=$(TECH) $(PNR_RUN) flow/check_spares.tcl
+SPARES_USED ?= eco/spares_used.txt
 .PHONY: lane-check-spares top-check-spares lane-check-spares-place check-spares-bad
 
 $(LANE)/spares.txt: $(LANE)/spares.odb
@@ -569,9 +574,15 @@ lane-check-spares-place: $(LANE)/place.odb $(LANE)/spares.txt flow/check_spares.
 	FLOW_LEVEL=rxsync_lane CHECK_LAYOUT=$(LANE)/place.odb CHECK_RECORD=$(LANE)/spares.txt \
 	  $(SPARES_ENV) 2>&1 | tee $(CHECKS)/rxsync_lane/spares_place.log
 
-top-check-spares: $(TOP_DIR)/final.odb $(TOP_DIR)/spares.txt flow/check_spares.tcl flow/rxsync.tcl flow/cells/spare.txt
+# The check stops on a list that names no spare, so an empty list, as on a
+# new base, is read here and the check runs without it. SPARES_USED set
+# empty checks a base layout while the list belongs to a change.
+top-check-spares: $(TOP_DIR)/final.odb $(TOP_DIR)/spares.txt $(SPARES_USED) flow/check_spares.tcl flow/rxsync.tcl \
+                  flow/cells/spare.txt
 	@mkdir -p $(CHECKS)/rxsync
-	FLOW_LEVEL=rxsync CHECK_LAYOUT=$(TOP_DIR)/final.odb CHECK_RECORD=$(TOP_DIR)/spares.txt \
+	@if [ -n "$(SPARES_USED)" ] && sed 's/#.*//' $(SPARES_USED) | grep -q '[^[:space:]]'; then used=$(SPARES_USED); \
+	else used=; echo "top-check-spares: no spare in use ($(or $(SPARES_USED),no list given)), so every spare is held to its ties"; fi; \
+	FLOW_LEVEL=rxsync CHECK_LAYOUT=$(TOP_DIR)/final.odb CHECK_RECORD=$(TOP_DIR)/spares.txt CHECK_USED=$$used \
 	  $(SPARES_ENV) 2>&1 | tee $(CHECKS)/rxsync/spares.log
 
 # The same check on the placed lane with its corner cluster removed and a
@@ -595,40 +606,3 @@ check-spares-bad: $(LANE)/place.odb $(LANE)/spares.txt tests/faults/break_spares
 	@grep -q 'MISS  cluster core_r2_c2: spare_core_r2_c2_flop_0 is not on a whole chain' $(SPARES_BAD)/check.log || \
 	  { echo "check-spares-bad: FAIL, no miss for the flop out of its chain"; exit 1; }
 	@echo "check-spares-bad: PASS, the check failed on the removed cluster and the flop out of its chain"
-
-# Spares in use after the flush change
-#
-# FLUSH_USED lists them, one "cluster cell master" a line. The check holds
-# each listed spare to connected logic and every other spare to its ties, and
-# counts a cluster complete while it keeps an unused cell of every kind.
-# FLUSH_LAYOUT is the changed layout and has no default.
-FLUSH_LEVEL ?= rxsync
-FLUSH_LAYOUT ?=
-FLUSH_RECORD ?= $(TOP_DIR)/spares.txt
-FLUSH_USED ?= eco/flush_spares.txt
-.PHONY: flush-check-spares flush-check-spares-bad
-
-flush-check-spares: $(FLUSH_LAYOUT) $(FLUSH_RECORD) $(FLUSH_USED) flow/check_spares.tcl flow/cells/spare.txt
-	@test -n "$(FLUSH_LAYOUT)" -a -n "$(FLUSH_USED)" || { echo "flush-check-spares: set FLUSH_LAYOUT and FLUSH_USED"; exit 1; }
-	@mkdir -p $(CHECKS)/$(FLUSH_LEVEL)
-	FLOW_LEVEL=$(FLUSH_LEVEL) CHECK_LAYOUT=$(FLUSH_LAYOUT) CHECK_RECORD=$(FLUSH_RECORD) CHECK_USED=$(FLUSH_USED) \
-	  $(SPARES_ENV) 2>&1 | tee $(CHECKS)/$(FLUSH_LEVEL)/spares_used.log
-
-# The same layout against its list with the first spare left out must fail,
-# with a miss that names that spare
-FLUSH_SPARES_BAD = $(CHECKS)/flush_spares_bad
-
-flush-check-spares-bad: $(FLUSH_LAYOUT) $(FLUSH_RECORD) $(FLUSH_USED) tests/faults/drop_used_spare.awk flow/check_spares.tcl
-	@test -n "$(FLUSH_LAYOUT)" -a -n "$(FLUSH_USED)" || { echo "flush-check-spares-bad: set FLUSH_LAYOUT and FLUSH_USED"; exit 1; }
-	@mkdir -p $(FLUSH_SPARES_BAD)
-	awk -v dropped=$(FLUSH_SPARES_BAD)/dropped.txt -f tests/faults/drop_used_spare.awk $(FLUSH_USED) > $(FLUSH_SPARES_BAD)/used.txt
-	@echo "flush-check-spares-bad: checking $(FLUSH_LAYOUT) against $(FLUSH_SPARES_BAD)/used.txt"
-	@if FLOW_LEVEL=$(FLUSH_LEVEL) CHECK_LAYOUT=$(FLUSH_LAYOUT) CHECK_RECORD=$(FLUSH_RECORD) CHECK_USED=$(FLUSH_SPARES_BAD)/used.txt \
-	    $(SPARES_ENV) > $(FLUSH_SPARES_BAD)/check.log 2>&1; then \
-	  echo "flush-check-spares-bad: FAIL, the check passed a used spare left off the list"; exit 1; \
-	fi
-	@grep -E 'MISS|FAIL|Error' $(FLUSH_SPARES_BAD)/check.log
-	@read cluster cell < $(FLUSH_SPARES_BAD)/dropped.txt; \
-	  grep -q "MISS  cluster $$cluster: .*spare_$${cluster}_$$cell is wired as logic .* but not on the used list" $(FLUSH_SPARES_BAD)/check.log || \
-	  { echo "flush-check-spares-bad: FAIL, no miss for spare_$${cluster}_$$cell"; exit 1; }
-	@echo "flush-check-spares-bad: PASS, the check named the spare left off the list"

@@ -5,15 +5,12 @@ CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci-function ci-early ci-checks
 
-# Bench, coverage and mutants on the RTL of both levels, and the bench of
-# release 1.4 on its patched RTL
-ci-function: eco-source
+# Bench, coverage and mutants on the RTL of both levels
+ci-function:
 	@echo "ci: function checks of rxsync"
 	$(SIGNOFF) run signoff/rxsync.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync
 	@echo "ci: function checks of rxsync_lane"
 	$(SIGNOFF) run signoff/rxsync_lane.toml --only lock,design,bench --out $(CI_OUT)/ci_rxsync_lane
-	@echo "ci: function checks of rxsync with the flush patch"
-	$(SIGNOFF) run signoff/rxsync_flush.toml --only lock,design,bench --out $(CI_OUT)/ci_rxsync_flush
 
 # Constraints and taps before routing, each level on its placed DEF
 ci-early: $(LANE)/place.odb $(TOP)/place.odb
@@ -34,18 +31,15 @@ ci: tools-check ci-function ci-flow ci-early ci-checks
 # the end if any of them failed.
 OWN_CHECKS = lane-check-floorplan top-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
              lane-check-rc top-check-rc check-flat top-check-ir xprop bench-probe eco-repair \
-             lane-check-spares top-check-spares \
-             flush-check-floorplan flush-scan-shift flush-check-targets flush-check-flat flush-check-ir flush-check-rc \
-             flush-xprop flush-bench-probe flush-spares flush-spares-bad
+             lane-check-spares top-check-spares
 
 .PHONY: signoff
-signoff: lane top handoff flush flush-handoff
+signoff: lane top handoff
 	@failed=""; \
 	$(SIGNOFF) run signoff/rxsync_lane.toml || failed="$$failed rxsync_lane"; \
 	$(SIGNOFF) run signoff/rxsync.toml -j 8 || failed="$$failed rxsync"; \
-	$(SIGNOFF) run signoff/rxsync_flush.toml -j 8 || failed="$$failed rxsync_flush"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels, the flush ECO and every own script passed"
+	echo "signoff: both levels and every own script passed"

@@ -270,9 +270,21 @@ Metal-only ECO
 ~~~~~~~~~~~~~~
 
 A fix after masks rewires spare cells on the released routed layout and
-routes only the nets that it touches. Release 1.4 made the first one
-(rxsync specification, Release 1.4: a metal-only fix on release 1.3), and
-its files are the pattern for the next.
+routes only the nets that it touches. The ECO stage
+(``flow/metal_eco.tcl``) runs on the routed top with ``make metal-eco``.
+It reads a change file (``ECO_CHANGE``, no default) and the list of used
+spares (``SPARES_USED``, by default ``eco/spares_used.txt``), copies the
+routed top and the records of its earlier stages into
+``build/rxsync_metal_eco`` (``METAL_ECO``), and writes the changed top
+there, so the base's databases stay as make builds them. The stage is not
+part of ``make signoff`` on a base.
+
+Release 1.4 made the first such change on release 1.3 (rxsync
+specification, Release 1.4: a metal-only fix on release 1.3). Release 1.5
+took its flush term into the RTL, so its patches, change file and
+sign-off configuration have left main. You rebuild release 1.4 from
+commit 56f405e with ``make flush flush-handoff``, and its files there are
+the pattern for the next change:
 
 1. Choose the point. Find the net that carries the term to be changed, by
    evaluating candidate nets of the released netlist over the registers
@@ -285,28 +297,30 @@ its files are the pattern for the next.
 2. Write the RTL change as a patch in ``eco/`` that says exactly what the
    gates do, so that the equivalence proof needs no argument about
    unreachable states, and the bench change as a second patch. Make
-   applies both to copies in ``build/eco/src``, synthesizes the patched
-   RTL for the equivalence proof, and leaves the released files as they
-   are, so the release still rebuilds from the same commit.
-3. List the change in a change file (``eco/flush_change.txt``): the
-   spares, the released cells that it rewires with their masters, each
-   connection in order, and the routing layers of the touched nets. List
-   the used spares in ``eco/flush_spares.txt``. The ECO stage
-   (``flow/metal_eco.tcl``) refuses a change whose spares differ from the
-   list, or whose cells no longer have the masters given.
-4. Rehearse (``make flush-rehearsal``). The stage runs on another copy of
-   the start database and sign-off times the result. Its report
-   (``eco.rpt``) gives every touched net, every other net whose wire
-   changed, the layers of each before and after, the slack at SS and FF,
-   and the worst path through each spare input.
+   applies both to copies under ``build/``, synthesizes the patched RTL
+   for the equivalence proof, and leaves the released files as they are,
+   so the release still rebuilds from the same commit.
+3. List the change in a change file in ``eco/``: the spares, the released
+   cells that it rewires with their masters, each connection in order,
+   and the routing layers of the touched nets. Add the used spares to
+   ``eco/spares_used.txt``. The stage refuses a change whose spares differ
+   from the list, or whose cells no longer have the masters given.
+4. Rehearse. Run the stage into another folder, for example
+   ``make metal-eco ECO_CHANGE=eco/CHANGE.txt METAL_ECO=build/rxsync_rehearsal``,
+   and time the result with sign-off's timing checks in the change's own
+   configuration. The stage's report (``eco.rpt``) gives every touched
+   net, every other net whose wire changed, the layers of each before and
+   after, the slack at SS and FF, and the worst path through each spare
+   input.
 5. Freeze what the rehearsal left alone. The change's sign-off
    configuration keeps placement, clock tree, ports, pins, pin order,
    outline and the base layers, freezes every metal and via layer that no
    touched or rerouted net uses, and sets goals of no added, removed,
    resized or moved cell and a ceiling on rerouted nets. Set the touched
    nets' routing layers to the layers left free.
-6. Run the stage in the build (``make flush-route``) and sign off the
-   change with every project check of the top on the ECO'd layout.
+6. Run the stage in the build (``make metal-eco ECO_CHANGE=eco/CHANGE.txt``)
+   and sign off the change with every project check of the top on the
+   ECO'd layout.
 
 The stage reads the start database and its extraction, lifts dont_touch
 from the cell and the nets of each edit and sets it again (the database
@@ -325,6 +339,26 @@ trunks among them. Those nets count as rerouted, in the stage's report and
 in sign-off's ``frozen`` figures. Lowering the design's top routing layer
 on a routed database reroutes every net above it, so limit the touched
 nets with their own routing layers instead.
+
+The list of used spares, ``eco/spares_used.txt``, holds one ``cluster
+cell master`` a line. The top's spare check (``make top-check-spares``,
+part of ``make signoff``) reads it, holds each listed spare to connected
+logic and every other spare to its ties, and counts a cluster complete
+while it keeps an unused cell of every kind. Release 1.5 is a new base,
+so the list holds only its header and every spare is held to its ties.
+The check script stops on a list that names no spare, so make passes it
+the list only when the list names one.
+
+On an ECO'd top, ``make metal-eco-check-spares`` runs the check with the
+list, and ``make metal-eco-check-spares-bad`` runs it again with the first
+listed spare left off, where it must fail and name that spare. Both need
+the ECO'd layout and a list that names a spare, so neither can run on
+the base, and the used-list logic goes untested there. The spare check's
+bad input that CI runs on the base, ``make check-spares-bad``, removes a
+cluster and takes a spare flop out of its chain on the placed lane, and
+reads no list. When a change lands, its list describes the ECO'd top, so
+add both targets to ``make signoff`` and check the base top with
+``SPARES_USED`` set empty.
 
 Content keys
 ~~~~~~~~~~~~

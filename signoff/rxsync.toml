@@ -37,6 +37,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
+# Each stuck value of the flush term fails the bench
+[[fault]]
+name = "flush_term_stuck_1"
+build = "sh tests/faults/stick_flush_term.sh 1"
+fails = "bench"
+
+[[fault]]
+name = "flush_term_stuck_0"
+build = "sh tests/faults/stick_flush_term.sh 0"
+fails = "bench"
+
 # The chip's grid feeds the block's M9 straps at points 50 um apart along
 # each strap (rxsync specification, Power). The lists below are generated:
 # the power grid stage writes the points to build/rxsync/power_sources.txt,

@@ -1,9 +1,9 @@
 #!/bin/sh
-# Flush term of the patched control held at one value
+# Flush term of the control held at one value
 
 set -eu
 value=$1
-file=build/eco/src/rtl/top/sync_control.sv
+file=rtl/top/sync_control.sv
 
 # Hold the qualifying term of the plateau test at the value given
 sed -i "s/metric_valid \&\& metric_plateau \&\& !ctrl_flush)/metric_valid \&\& metric_plateau \&\& 1'b$value)/" $file
