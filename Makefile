@@ -517,4 +517,5 @@ clean-top:
 
 include checks.mk
 include eco.mk
+include power.mk
 include ci.mk
