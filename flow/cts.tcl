@@ -15,14 +15,38 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 # The tree builder puts SRAMs on a macro tree of their own, which clocks
 # them far ahead of the flops around them. They are hung on the register
 # tree once it stands.
+#
+# Each SRAM's clock passes its own clock gate (rxsync specification,
+# Release 1.5: power recovery at 1.1 GHz). The gate is taken off the tree
+# with its SRAM, so that the tree builder does not balance it as a leaf,
+# and both are hung on the register tree together below.
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 set srams {}
 foreach inst [macro_instances] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm clk]
-    lappend srams [list $inst [[$iterm getNet] getName]]
+    set net [$iterm getNet]
+    set gate [net_driver_inst $net]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+        if {[llength [$net getITerms]] != 2} {
+            error "cts: the clock gate [$gate getName] of [$inst getName] drives more than its SRAM"
+        }
+        set gate_clock [$gate findITerm CLK]
+        set root_name [[$gate_clock getNet] getName]
+        $gate_clock disconnect
+        lappend srams [list $inst $root_name $gate]
+    } else {
+        lappend srams [list $inst [$net getName] ""]
+    }
     $iterm disconnect
 }
-puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+puts "cts: [llength $srams] SRAM clock pins taken off the tree, [llength [lsearch -all -index 2 -not $srams {}]] with their clock gates"
 
 # Build the trees of every clock
 #
@@ -75,9 +99,12 @@ proc driver_of {net} {
 # channel under it and drives that wire and the 25 fF pin alone. The
 # buffer and the wire take about two tree levels, so the buffer is fed from
 # the net two levels above the nearest leaf that drives flops without
-# inversion. The SRAM then sees about the flops' insertion delay.
+# inversion. The SRAM then sees about the flops' insertion delay. A gated
+# SRAM's clock gate stands beside that buffer and takes the feed, one more
+# level up, so that gate, buffer and wire again take the place of the
+# levels that they skip.
 foreach entry $srams {
-    lassign $entry inst root_name
+    lassign $entry inst root_name gate
     set leaves {}
     foreach leaf [tree_leaves [$block findNet $root_name]] {
         lassign $leaf net inversions
@@ -103,16 +130,26 @@ foreach entry $srams {
         }
     }
     set feed [[$best findITerm A] getNet]
-    set parent [driver_of $feed]
-    if {$parent ne "" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+    set levels [expr {$gate eq "" ? 1 : 2}]
+    for {set level 0} {$level < $levels} {incr level} {
+        set parent [driver_of $feed]
+        if {$parent eq "" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} break
         set feed [[[$parent getInst] findITerm A] getNet]
     }
-    [$inst findITerm clk] connect $feed
+    if {$gate eq ""} {
+        [$inst findITerm clk] connect $feed
+    } else {
+        [$gate findITerm CLK] connect $feed
+        [$inst findITerm clk] connect [[$gate findITerm GCLK] getNet]
+        $gate setLocation $mouth_x [expr {$mouth_y - 2 * [[$gate getMaster] getHeight]}]
+        $gate setPlacementStatus PLACED
+    }
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [$inst getName]/clk] \
         -buffer_name sram_clkbuf -net_name sram_clk \
         -location [list [expr {double($mouth_x) / $units}] [expr {double($mouth_y) / $units}]]
-    puts [format "cts: %s fed from %s, beside %s, %.1f um from the channel mouth" [$inst getName] \
-        [$feed getName] [$best getName] [expr {double($best_distance) / $units}]]
+    puts [format "cts: %s fed from %s%s, beside %s, %.1f um from the channel mouth" [$inst getName] \
+        [$feed getName] [expr {$gate eq "" ? "" : " through [$gate getName]"}] [$best getName] \
+        [expr {double($best_distance) / $units}]]
 }
 detailed_placement
 
