@@ -47,6 +47,28 @@ set sites [expr {int(ceil(max($core_area / $core_height, $row_width + 2 * $sram_
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Hold the frozen outline, and stop if the SRAM row or grid no longer fits it
+if {[info exists frozen_die]} {
+    puts [format "floorplan: the area gives die %.3f x %.3f um; the outline is held at %.3f x %.3f um" \
+        $die_width $die_height {*}$frozen_die]
+    lassign $frozen_die die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    set rows [expr {int(round($core_height / $row_height))}]
+    set sites [expr {int(round($core_width / $site_width))}]
+    if {abs($rows * $row_height - $core_height) > 0.001 || abs($sites * $site_width - $core_width) > 0.001} {
+        error "floorplan: the frozen outline is not a whole number of rows and sites"
+    }
+    if {$core_width < $row_width + 2 * $sram_halo} {
+        error "floorplan: the SRAM row does not fit the frozen outline"
+    }
+    if {fmod($core_margin + $rows * $row_height - $sram_height, $sram_grid) > $row_height - 0.001} {
+        error "floorplan: the SRAMs do not end on their grid within a row of the frozen core top"
+    }
+    puts [format "floorplan: starting utilization %.1f%% in the frozen outline" \
+        [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

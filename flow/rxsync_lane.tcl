@@ -11,6 +11,10 @@ set clock_wire_layers {M4 M5}
 
 # Floorplan
 set utilization 0.53
+# The outline frozen at RTL freeze (rxsync specification, Floorplan): the top
+# is built around it, so a later synthesis changes the starting utilization
+# and not the outline
+set frozen_die {108.648 112.320}
 set core_margin 1.08
 set sram_channel 8.0
 set sram_halo 1.0
