@@ -145,7 +145,8 @@ layout was frozen, so the change was reviewed as an architecture change
 before the ECO ran. Rows E1 to E5 are the failing cases worked through the
 plan of the change. Rows E6 to E9 were found on trials of the ECO stage on
 release 1.1's routed top, and rows E10 and E11 are faults of the release
-1.1 records.
+1.1 records. The ``stats-*`` targets named below ran in release 1.2
+(commit 7ff2a4f), and you rebuild them there.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +362,9 @@ before the ECO ran. Rows M1 to M4 are findings on release 1.3's README,
 record, spare pictures, spare stage and check, and sign-off excerpts, read
 against its run 25. Rows V1 to V4 are the failing cases worked through the
 plan of release 1.4. Rows G1 and G2 were found on the rehearsals of the ECO
-stage.
+stage. The configuration ``rxsync_flush`` and the ``flush-*`` targets named
+below ran in release 1.4 (commit 56f405e). They left main when release 1.5
+took the fix into the RTL, and you rebuild them from that commit.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +381,8 @@ stage.
      - medium
      - The bench patch turns that check to the fixed outcome; the base
        bench keeps it, so both releases stay tested.
-     - sign-off ``bench`` of ``rxsync`` and ``rxsync_flush``, both in CI
+     - sign-off ``bench`` of ``rxsync`` and ``rxsync_flush``, both in
+       release 1.4's CI (56f405e)
    * - M2
      - The spare check requires every cluster to be complete, which a used
        cluster is not.
@@ -386,14 +390,14 @@ stage.
      - The check reads the list of used spares, judges them as connected
        logic, and counts a cluster complete while it holds an unused cell
        of every kind.
-     - ``make flush-spares flush-spares-bad``
+     - ``make flush-spares flush-spares-bad`` in release 1.4 (56f405e)
    * - M3
      - Flat hold at FF is +3.5 ps across a lane edge, and the ECO must not
        lower it.
      - medium
      - The change stays inside the control, away from the lane edges; the
        record states the figure before and after.
-     - ``make flush-check-flat``
+     - ``make flush-check-flat`` in release 1.4 (56f405e)
    * - M4
      - 316 repeaters of the top lie outside every spare region, 20 of
        them beyond 20 um of a cluster.
@@ -435,7 +439,7 @@ stage.
      - Gates come only from kinds that a cluster holds twice, and
        completeness is by kind.
      - ``make flush-spares`` on the ECO'd top, and
-       ``make flush-spares-bad``
+       ``make flush-spares-bad``, in release 1.4 (56f405e)
    * - G1
      - The tapped net ``_06475_`` ran on M5 and M6 in release 1.3, so
        removing its wire changes those layers whatever the new route is.
@@ -454,3 +458,135 @@ stage.
        gated path). A later change that needs one reports the reach of
        hold buffers alone.
      - the spare check's hold-reach item
+
+Release 1.5 change
+------------------
+
+Release 1.5 lowers the power of both levels by 15% at the same clock, with
+release 1.4's function and its locked benches. The change adds clock gates
+in the RTL and changes the clock tree stage, so its plan was reviewed as
+an architecture change. Rows K1 to K3 are findings on release 1.4's
+record, README, ECO stage, change list, bench patch, picture and sign-off
+excerpts, read against its run 29. Rows W1 to W5 are the failing cases
+worked through the plan of release 1.5, each fixed in the plan before it
+was filed (rxsync specification, Release 1.5: power recovery at 1.1 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - The change rewrote M1 to M6 and V1 to V5, because the tapped net
+       ``_06475_`` ran on M5 and M6. The rehearsal on the OR3's
+       ``metric_valid`` input would have changed M1 to M4 and V1 to V3
+       only. A metal-only change costs a mask for each layer that it
+       rewrites, and the points were ranked by slack alone.
+     - low
+     - The flow guide ranks candidate points by the layers that the change
+       rewrites as well as by slack, prefers nets on the lowest layers, and
+       takes a register's input only where the plan of the change lets that
+       unit's registers be rewired.
+     - rxsync layout flow, Metal-only ECO (ranking of candidate points)
+   * - K2
+     - Release 1.4's record says that the in-flight flush trials were placed
+       by sweeping against release 1.3's RTL with a probe outside the
+       repository, so their placement cannot be rebuilt from committed
+       files, and the bench is now locked. A flush from search with the
+       first passing test in flight, ENABLE set in the cycle in which a
+       flush ends, and a flush by a core reset were never tried.
+     - medium
+     - The bench stays as it is. The testbench document states how the
+       bench places each trial's cycle and by how much it reaches the
+       fault, and lists the untried cases as weaknesses.
+     - testbench document, Release 1.4 bench, and sign-off ``faults`` of
+       ``rxsync`` (flush term held at 1 and at 0) at the release
+   * - K3
+     - Release 1.3's weaknesses stand: flat hold at FF +3.5 ps across a
+       lane edge, 316 repeaters of the top outside every spare region, 44
+       clusters at the top against the plan's 20 to 26, no crosstalk
+       analysis, DRC on sampled windows, and three mutant survivors argued
+       rather than tested.
+     - low
+     - None in release 1.5, which changes power only. Each stays listed,
+       with release 1.5's figure where its layouts give one.
+     - the README's open items and release 1.5's record
+       (runs/release_1.5.rst)
+   * - W1
+     - Lane units stopped by phase from the top. The lane's ``power_mw``
+       and the four lane shares of the block's figure come from the lane
+       bench's workload run, which keeps the cross-correlator, ring and
+       derotator busy throughout, so a stop saves nothing in either judged
+       figure. The locked lane bench does not drive a new ``ctrl_*`` pin:
+       held at "stop" every lane run fails its ``corr_x`` and ``derot``
+       checks, and held at "run" the pin saves nothing and its logic is
+       neither covered nor testable.
+     - high
+     - No lane unit is stopped by phase, and no lane pin is added. Stops by
+       phase apply to the top's own units only. Savings at the lane's
+       boundary registers, which the lane bench drives with random values
+       that the chip holds steady, are stated apart as the bench's.
+     - the lane's sign-off ``power`` with its breakdown by unit and its
+       boundary-register lines (``make lane-power-breakdown``)
+   * - W2
+     - Chip enables asserted only on an access, as the SRAM lever. Every
+       chip enable already marks each access, and the SRAM Liberty charges
+       1.345 pJ on every clock edge whatever the enable, about 3.1 mW a
+       macro at 1.1 GHz and some 70 of the 121 mW that can move. The lane
+       would have had to cut 4.65 mW from about 10.4 mW of logic.
+     - high
+     - Each SRAM wrapper clocks its macro through the ``clock_gate``
+       wrapper, open only in the cycles of an access, and the chip enables
+       stay as they are. The record states that a real SRAM draws less
+       when disabled, so the saving in silicon is smaller than the figure.
+       With this lever the goals were raised from 10% to 15% before they
+       were locked.
+     - each SRAM's power and ``ce_in`` duty before and after (``make
+       lane-power-breakdown``, ``make top-power-breakdown``), and the
+       wrappers' assertions in the bench runs
+   * - W3
+     - Idle-listening power from the noise run without a window. The run
+       plays 8,000 noise samples and then a low-SNR case twice, one of
+       which is detected and streamed, so about two thirds of it is packet
+       work. At the top the lanes count at their fixed workload figure, so
+       a unit left running in search cannot raise it.
+     - medium
+     - The top's own idle power comes from the noise run with a window
+       over the noise samples alone (2,500 to 25,500 ns), in a
+       configuration of its own, less the four lanes' fixed share. It is
+       recorded before and after with no bound and must not rise. Lane
+       idle power is not measured, because the lane bench has no idle run.
+     - ``make idle-power`` on release 1.4 (34.99 mW of the top's own) and
+       on release 1.5, in the record
+   * - W4
+     - RTL assertions of the power intent as the means to kill mutants
+       that hold a gate open. Sign-off builds mutants from the RTL without
+       assertions, so such a mutant changes no port and survives unless
+       the equivalence proof settles it. The top's draw has one mutant to
+       spare (27 of 30 against 26), and the bench is locked.
+     - medium
+     - Each new enable is the valid, step or chip-enable signal that its
+       consumer already uses, or a register copy of it, so that a
+       held-open gate is a plain extra clock that the proof settles. The
+       assertions are checks of the bench runs only. A survivor that no
+       port can show is argued, and a bar that falls is listed with its
+       figure.
+     - sign-off ``mutants`` with the default draw and ``--seed 2``, on the
+       first RTL with a new gate and at the release (testbench document,
+       Release 1.5 power logic)
+   * - W5
+     - The cross-correlator stopped as a unit while firmware loads REF with
+       ENABLE clear. The REF words are registers inside the correlator, so
+       a stop on its clock loses the write in all four lanes while APB
+       read-back returns the register file's own copy, and every packet
+       then correlates against the reset taps.
+     - high
+     - Configuration registers take writes in every phase, and a stop
+       covers data-path registers only. No lane unit is stopped in release
+       1.5 (W1), and the rule holds for the top's units.
+     - the locked bench's ``registers`` run (REF load) and every packet
+       run, each of which loads REF with ENABLE clear before it plays

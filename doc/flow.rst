@@ -322,6 +322,21 @@ the pattern for the next change:
    and sign off the change with every project check of the top on the
    ECO'd layout.
 
+Rank the candidate points by the layers that the change would rewrite as
+well as by slack, because a metal-only change costs a mask for every metal
+and via layer that it alters. The router removes each touched net's whole
+wire, so the layers that a point costs include those of its present wire.
+Read them in the released database, and prefer points whose nets run on
+the lowest layers. In release 1.4 the tapped net ``_06475_`` ran on M5 and
+M6, so the change rewrote M1 to M6 and V1 to V5. The rehearsal that put
+the NOR2 on the OR3's ``metric_valid`` input instead kept every touched
+wire on M1 to M4 and V1 to V3, with the worst path through the spares at
++289.2 ps against +155.7 ps. That point sits on a combiner register's
+output and changes the register's fan-out, and the plan of release 1.4
+kept the combiner's registers out of the change, so it was set aside.
+Take an input fed straight from a register only where the plan of your
+change allows registers of that unit to be rewired.
+
 The stage reads the start database and its extraction, lifts dont_touch
 from the cell and the nets of each edit and sets it again (the database
 refuses to connect or disconnect a pin on a dont_touch net), removes the wires of every
@@ -739,6 +754,131 @@ hold margin once the worst routed hold lies under ``eco_hold_floor``
 to 70 hold buffers. The floor is there because flat timing read hold
 across the lane edge 4.4 ps below the top's own figure. The full table,
 with the sign-off readings, is in the correlation record.
+
+Power analysis and recovery
+---------------------------
+
+Power is judged by sign-off's ``power`` check at the kit's typical
+corner, on each level's run named ``workload`` with no window, at the
+signed-off period. The check gives internal, switching and leakage power,
+clock, sequential, combinational and macro power, and the figure of every
+instance in ``power/instances.tsv``. An SRAM counts with the
+specification's estimate plus what its Liberty charges: 1.345 pJ on every
+edge of its clock whatever the chip enable does, and 0.13 mW of leakage,
+about 3.1 mW a macro at 1.1 GHz. At the top, each lane counts with the
+``power_mw`` of the lane's own run in ``build/signoff/rxsync_lane``, so
+sign off the lane before you judge the top. If that report is missing,
+the check counts each lane at 0 mW and says so only in a note (``the
+power of rxsync_lane ... is only what Liberty and power.macro_mw state``):
+run 33's top came out at 25.2 mW that way. Read the note, or compare
+``macro_power_mw`` with four times the lane's figure.
+
+Measure before you change anything. Both breakdown targets and the idle
+run are part of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Gives
+   * - ``make lane-power-breakdown``, ``make top-power-breakdown``
+     - the level's sign-off run in ``build/signoff/LEVEL`` (report, power
+       table and activity) and its ``final.odb``
+     - ``build/checks/power/LEVEL.breakdown.txt``: power by unit and by
+       kind (clock tree, flops, logic, SRAM), each SRAM's ``ce_in`` duty
+       and clock rate, the clock gates of each unit with their enable duty
+       and the registers behind them, the share of flops behind a gate,
+       and each SRAM clock pin's power with what gating would leave
+   * - ``make power-breakdown-bad``
+     - copies of the lane's run with the power table cut within a line and
+       after 20,000 lines
+     - the breakdown must fail on both and say why
+   * - ``make idle-power``
+     - ``signoff/rxsync_idle.toml``, the top bench's ``noise`` run with a
+       window of 2,500 to 25,500 ns
+     - the top's own idle-listening power, the run's ``power_mw`` less four
+       times the lane's
+
+The breakdown gives each instance to a unit by its name. Cells with
+generated names go to the units whose registers their logic feeds, shared
+where they feed several, a clock gate goes with the flops behind it, and
+cells that the flow inserted (spares, hold buffers, repeaters, scan
+buffers) stand apart. Partitions count at their own run's power and the
+SRAM estimates as fixed. In the lane, the boundary registers that the lane
+bench drives with random values and the chip holds steady (read start,
+angle, configuration) have lines of their own, because a saving there is
+the bench's and not the chip's. The script stops when the power table and
+the layout differ in an instance or a master, when the table does not sum
+to the report's figures, or when the activity lacks a pin that it reads.
+
+The power check takes its window as times, not as samples, so work them
+out from the bench and the case. rxsync's noise samples run from 835.7 to
+25,843.7 ns. The window opens 532 samples later, once the
+autocorrelator's delay line and the 256-entry histories hold noise alone,
+and closes 110 samples before the end, with no register access inside it.
+Record the top's own idle power before and after each change. It has no
+bound but must not rise.
+Lane idle power is not measured, because the lane bench has no idle run.
+
+Take the levers in this order, and skip any that the breakdown shows to
+be small:
+
+1. SRAM clock gating. The Liberty charges every edge, so a macro whose
+   chip enable is set in few cycles spends most of its clock power for
+   nothing, and the breakdown's last table estimates the saving. Each SRAM
+   wrapper clocks its macro through the ``clock_gate`` wrapper with the
+   chip enable as the gate's enable, and an assertion in the wrapper
+   checks that the macro is clocked at every edge of an access. A real
+   SRAM draws less while disabled than its Liberty charges, so state in
+   the record that the saving in silicon is smaller. On rxsync's routed
+   lane, whose ring banks are enabled in about 10% of cycles and whose
+   autocorrelator SRAMs in 58%, this took the lane from 45.85 to 35.34 mW.
+2. Flop clock gating. Put a register that loads once a frame or less
+   behind a clock gate whose enable is its consumer's own valid or step
+   register, such as ``step_delayed[2]`` for the autocorrelator's
+   multiplier or a lane's valid strobe for the top's gathered words.
+   Never take an enable from deep logic, because the gate's clock arrives
+   earlier than the flops' and leaves the enable less time than a D
+   input. An enable that the consumer already uses also turns a mutant
+   that holds the gate open into an extra clock that the equivalence proof
+   settles, which matters because sign-off builds its mutants without the
+   RTL's assertions. On rxsync's lane this took 35.34 to 34.54 mW.
+3. Units stopped by phase. Stop a unit only where the judged workload
+   leaves it idle. A unit that the workload keeps busy saves nothing in
+   the judged figure, and a new pin that a locked bench does not drive
+   stays untested. Configuration registers take writes in every phase, so
+   a stop covers data-path registers only. rxsync stops only the top's
+   CORDIC, whose stages are clocked on a request.
+4. Clock tree. The tree stage builds through the gates with the level's
+   ``clock_max_slew`` and ``clock_max_skew``. Keep each gate near the
+   flops that it feeds, and add no buffering beyond what those bounds
+   need.
+5. Leakage. Measure it at TT before you use this lever. rxsync's lane
+   leaks 0.70 of its 45.85 mW, 0.64 mW of it in the five SRAMs' Liberty,
+   so LVT swaps and downsizing had about 0.05 mW to recover and were not
+   used.
+
+Judge each lever on a routed layout with the power check alone, written
+to a folder of your own so that the runs that the top and the breakdown
+targets read stay as they are::
+
+    signoff run signoff/rxsync_lane.toml --only power --out build/signoff/lane_trial
+
+Run ``flow/power_breakdown.py`` on that folder as ``power.mk`` does. Keep a
+lever only for a saving that such a run shows, never for one estimated
+from the breakdown.
+
+The tree builder would take an SRAM's clock gate for a leaf and balance
+it, and it puts SRAMs on a macro tree of their own that clocks them far
+ahead of the flops around them. ``flow/cts.tcl`` therefore takes each
+gated SRAM off the tree together with its gate before the tree is built,
+and stops when such a gate drives anything but its SRAM. Once the register
+tree stands, it hangs both on it: the buffer ``sram_clkbuf`` at the mouth
+of the SRAM's pin channel drives the wire and the clock pin, the gate
+stands beside that buffer, and the gate takes its feed one level higher
+than an ungated SRAM's buffer, so that gate, buffer and wire replace the
+levels that they skip.
 
 Hand-off views
 --------------

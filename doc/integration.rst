@@ -373,15 +373,17 @@ specification, Release 1.4: a metal-only fix on release 1.3). The other
 Views and constraints
 ---------------------
 
-``make handoff`` writes every view of both levels of release 1.3 into
-``build/handoff/``, with each level's spare record. ``make flush-handoff``
-writes the views of release 1.4's top into ``build/handoff_flush/`` under
-the same names, with the spare record and ``rxsync.spares_used.txt``, the
-list of the spares that the change uses. Release 1.4 takes the lanes'
-views of release 1.3 unchanged. Each view is checked against the
-routed run that made it. The checks are listed
-in the flow guide (rxsync layout flow, Hand-off views). The lane's views are needed only for timing across the
-hierarchy and for the block's own rebuild.
+``make handoff`` writes every view of both levels into ``build/handoff/``,
+with each level's spare record (``rxsync.spares.txt``,
+``rxsync_lane.spares.txt``). The hand-off copies no list of used spares.
+The list that the top's spare check reads is ``eco/spares_used.txt``,
+which names no spare on this base. Release 1.4's views are rebuilt from
+commit 56f405e, where ``make flush-handoff`` writes them into
+``build/handoff_flush/`` with ``rxsync.spares_used.txt``, the list of the
+two spares that its change used. Each view is checked against the routed
+run that made it. The checks are listed in the flow guide (rxsync layout
+flow, Hand-off views). The lane's views are needed only for timing across
+the hierarchy and for the block's own rebuild.
 
 .. list-table::
    :header-rows: 1

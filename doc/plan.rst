@@ -815,7 +815,7 @@ has the other polarity, and the next net, behind the BUFx10 ``rebuffer656``,
 runs to the lanes' pins.
 
 Because the gated net feeds nothing but the search state's test, the RTL
-patch (``eco/rtl.patch``) states exactly what the gates do, and the
+patch (``eco/rtl.patch`` in 56f405e; folded into the RTL in release 1.5) states exactly what the gates do, and the
 equivalence proof needs no argument about unreachable states. The patched
 control also carries an assertion that the control is in idle or search
 whenever ``ctrl_flush`` is high. The bench checks the fix at the ports
@@ -870,12 +870,12 @@ gated path keeps +155.7 ps at SS, so the detour and both gates cost
 Layers and goals
 ~~~~~~~~~~~~~~~~
 
-The ECO stage (``make flush-route``, ``flow/metal_eco.tcl``) reads a copy
+The ECO stage (``make flush-route`` in 56f405e, ``flow/metal_eco.tcl``) reads a copy
 of release 1.3's routed top as its own start database, rewires the spares
-as ``eco/flush_change.txt`` lists, removes the wires of every net whose
+as ``eco/flush_change.txt`` (56f405e) lists, removes the wires of every net whose
 pins changed and routes those nets again. It places, sizes, adds and
 removes no cell, runs no repair and touches neither fill nor the grid.
-``eco/flush_spares.txt`` names the spares that the change uses.
+``eco/flush_spares.txt`` (56f405e) names the spares that the change uses.
 
 The touched nets are the OR3's new output net, the NOR2's output net,
 ``_06475_``, ``_05994_`` and the cluster's two tie nets, which lose the
@@ -892,7 +892,8 @@ router may move.
 Spare check after the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare check reads the list of used spares (``make flush-spares``).
+The spare check reads the list of used spares (``make flush-spares`` in
+56f405e; ``eco/spares_used.txt`` on later bases).
 A listed spare must keep its master and place, have no input on a tie net
 or open, and drive a load. Every other spare is judged as before. A
 cluster counts as complete while it holds at least one unused cell of
@@ -900,5 +901,140 @@ every kind, so ``below_r1_c0`` still counts after giving a NOR2 and an
 inverter, and the reach rule is unchanged. If a change used a cluster's
 only hold buffer, that cluster would no longer be complete, and the check
 reports the reach of the unused hold buffers on their own.
-``make flush-spares-bad`` runs the check with the first used spare left
-off the list, where it must fail and name that spare.
+``make flush-spares-bad`` (56f405e) runs the check with the first used
+spare left off the list, where it must fail and name that spare.
+
+Release 1.5: power recovery at 1.1 GHz
+--------------------------------------
+
+Release 1.4 draws 219.3 mW at TT: 45.85 mW a lane, each lane's figure
+taken from its own sign-off run on the lane bench's workload run and
+counted four times, and 35.9 mW of the top's own on the top bench's
+workload run. Release 1.5 lowers each level's power by 15% at the same
+clock, with the function of release 1.4 (release 1.3's RTL with the flush
+term of release 1.4 in the control) and every other target held. Both
+levels go through the whole flow again, spares included.
+
+Power targets
+~~~~~~~~~~~~~
+
+The power goals are the specification's, judged by sign-off's power check
+at TT on each level's run named workload, with no window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Goal
+   * - ``power_mw``
+     - ``rxsync_lane``
+     - 39.0 mW at most (85% of 45.85 mW)
+   * - ``power_mw``
+     - ``rxsync``, each lane counted with its own run's figure
+     - 186.4 mW at most (85% of 219.3 mW)
+   * - ``logic_power_mw`` (``power_mw - macro_power_mw``)
+     - ``rxsync_lane``
+     - recorded, no bound
+   * - ``own_logic_power_mw`` (``power_mw - macro_power_mw``)
+     - ``rxsync``
+     - recorded, no bound
+   * - the top's own idle-listening power
+     - ``rxsync``, noise run, window over the noise samples, less the four
+       lanes' figures
+     - recorded, no bound; must not rise
+
+The SRAM estimates (4 mW a 256x32 or 256x64, 7 mW a 256x128) are fixed.
+The SRAM Liberty charges about 1.35 pJ on every edge of a macro's clock,
+whatever its chip enable, about 3 mW a macro at 1.1 GHz, so a macro
+clocked only in the cycles of its accesses draws less by the share of
+cycles without one. A real SRAM draws less while disabled than this model
+charges, so the saving in silicon is smaller than the figure. Lane idle
+power is not measured, because the lane bench has no idle run.
+
+Power intent
+~~~~~~~~~~~~
+
+Every clock gate is the kit's ICG behind the ``clock_gate`` wrapper: open
+in reset and in scan shift, and otherwise open in the cycle whose closing
+edge clocks its group. Each enable is the access, valid or step signal
+that the group's consumer already uses, or a register of the frame
+schedule one cycle ahead, and never deep logic, because the gate's clock
+arrives ahead of the flops' and SRAMs'. Release 1.5 adds these gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Clock opened by
+     - When
+   * - lane
+     - autocorrelator delay line SRAM (256x32)
+     - its chip enable, ``step || step_delayed[1]``
+     - the read of r(n-256) at a step and the write of r(n) a cycle later
+   * - lane
+     - autocorrelator history SRAM (256x64)
+     - its chip enable, ``step || step_delayed[4]``
+     - the read at a step and the write four cycles later
+   * - lane
+     - each of the ring's three SRAM banks (256x64)
+     - its chip enable: the pair write to that bank, or a memory read of it
+     - one write every second sample, reads while fine or read-out runs
+   * - lane
+     - partial products of the autocorrelator's, the ring's and the
+       derotator's complex multipliers, and the autocorrelator's power
+       terms
+     - ``step_delayed[2]``, ``fine_delayed[2]``, ``input_valid``
+     - the cycle before the stored, fine-sum and output registers take the
+       product
+   * - top
+     - combiner metric history SRAM (256x64)
+     - its chip enable, a history write or read
+     - one write a metric sample, reads in the edge search
+   * - top
+     - the output FIFO's two SRAM banks (256x128)
+     - each bank's chip enable, a store or fetch in that bank
+     - only when the output path backs up
+   * - top
+     - each lane's gathered result words, and its gathered sample word
+     - that lane's ``corr_valid``, and its ``derot_valid``
+     - once a frame while results or samples flow
+   * - top
+     - the combiner's pair, sum and metric stages 1 to 7
+     - the valid of the stage before (``corr_valid``, ``pair_valid``,
+       ``combined_valid``, ``m1_valid`` to ``m6_valid``)
+     - once a frame while results flow
+   * - top
+     - the CORDIC's first stage and its six double-iteration stages
+     - the CORDIC's input valid (a normalised vector or a rotation
+       request), then each stage's valid
+     - only on a request
+
+The chip enables are unchanged. No lane unit is stopped by phase, and no
+lane pin is added: the lane's judged figure comes from a workload that
+never idles, and the locked lane bench drives no new pin. The combiner's
+L-LTF path is not stopped by phase apart from its valid gating, since its
+flops already load only with valid samples. Configuration registers (the
+lanes' REF words, the top's register file) keep their gates as in release
+1.4 and take writes in every phase, and every flush, reset, overflow and
+scan shift leaves the design ready for the next packet as in release 1.4:
+the gates open in reset, and no data register behind a new gate is read
+outside the cycles that its valid marks.
+
+The tree step takes each gated SRAM's clock gate off the tree with its
+SRAM and hangs both on the register tree once it stands, the gate beside
+the SRAM's clock buffer at the pin channel's mouth, fed one level higher
+than an ungated SRAM would be, so that the SRAM still sees about the
+flops' insertion delay. The slew (45 ps) and skew (30 ps) targets of the
+tree are release 1.4's. Leakage is measured at TT before any change of Vt
+or size; it is 0.70 mW of the lane's 45.85 mW, 0.64 mW of it the five
+SRAMs', so that lever has nothing to recover and is not used.
+
+Assertions in the RTL state the intent for the bench runs: each SRAM
+wrapper checks that its macro is clocked at every edge of an access, each
+CORDIC stage that a result marked valid was clocked at the edge that
+marked it, and the top that each lane's gathered words marked valid were
+taken at that edge. Sign-off builds its mutants without assertions, so a
+mutant that holds a gate open changes no port; such a survivor is argued
+in the testbench document.
