@@ -152,12 +152,54 @@ the 2.5% allowed on each rail, each lane keeps 0.5%, measured from the
 points where the top's M8 straps cross its M5 straps, and the top keeps
 2.0%, measured from the M9 feed points to the lanes' M5 pins and the band's
 rails. The 2.5% starts at the M9 feed points, so the chip's own grid above
-them needs a budget of its own. The top's share was not yet met on VSS in the last
-recorded run (Routed layouts and their sign-off).
+them needs a budget of its own. Release 1.5 meets both shares: at sign-off in run 37
+the lane drops 0.35% on VDD and 0.39% on VSS, the top 0.69% and 0.64%.
 
 The drop rests on the sign-off power of each lane and on the
 specification's SRAM estimates: 4 mW for each 256x32 and 256x64 SRAM and
 7 mW for each 256x128 (rxsync specification, Power).
+
+Power at TT
+~~~~~~~~~~~
+
+Sign-off's power check at TT on each level's bench run ``workload``, at
+1.1 GHz (run 37, release 1.5; runs/release_1.5.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Of which
+   * - ``rxsync_lane``
+     - 34.63 mW
+     - SRAMs 25.05 mW (20.0 fixed estimates, the rest what the SRAM
+       Liberty charges on the gated clock edges and leakage), flops
+       4.01, logic 4.21, clock tree and gates 1.36; leakage
+       0.71
+   * - ``rxsync``, the block
+     - 162.80 mW
+     - four lanes at 34.63 mW each, the top's own 24.27 mW: SRAMs
+       18.72 (18.0 fixed), flops 2.01, logic 1.12, clock tree
+       and gates 2.42
+
+The lane's figure comes from the lane bench, whose read start, angle and
+configuration inputs change at random; in the chip they hold steady, so
+a lane there draws a little less. The top's own power while it listens
+to noise is 23.42 mW. The SRAM figures rest on the SRAM Liberty, which
+charges every clock edge in full; a real SRAM draws less while disabled.
+
+Every SRAM's clock passes its own clock gate, open only in the cycles of
+an access, and many register groups are clocked through gates (rxsync
+specification, Release 1.5: power recovery at 1.1 GHz). The hand-off
+netlists hold the kit's ICG cells behind the ``clock_gate`` wrapper: 64 in
+a lane (``*.u_gate.u_icg`` for the five SRAMs, ``*.u_partial_gate.u_icg``
+for the multipliers) and 318 in the top's own logic. Each gate sits inside
+the block's clock tree: the SDC views carry no generated clock for them,
+the timing views include the gates' delay in the clock pins' arrival, and
+the tools infer a clock-gating check on each ICG's enable from its
+Liberty. Each gate opens in reset and while ``scan_en`` is high, so scan
+shift and reset reach every gated flop and SRAM.
 
 Clocks
 ------
