@@ -833,7 +833,7 @@ be small:
    SRAM draws less while disabled than its Liberty charges, so state in
    the record that the saving in silicon is smaller. On rxsync's routed
    lane, whose ring banks are enabled in about 10% of cycles and whose
-   autocorrelator SRAMs in 58%, this took the lane from 45.85 to 35.34 mW.
+   autocorrelator SRAMs in 58%, this took the lane from 45.85 to 35.34 mW (run 30).
 2. Flop clock gating. Put a register that loads once a frame or less
    behind a clock gate whose enable is its consumer's own valid or step
    register, such as ``step_delayed[2]`` for the autocorrelator's
@@ -841,9 +841,11 @@ be small:
    Never take an enable from deep logic, because the gate's clock arrives
    earlier than the flops' and leaves the enable less time than a D
    input. An enable that the consumer already uses also turns a mutant
-   that holds the gate open into an extra clock that the equivalence proof
-   settles, which matters because sign-off builds its mutants without the
-   RTL's assertions. On rxsync's lane this took 35.34 to 34.54 mW.
+   that holds the gate open into a plain extra clock, which the
+   equivalence proof may settle; sign-off builds its mutants without the
+   RTL's assertions, so an unsettled one survives. In rxsync's top
+   ``--seed 2`` draw of run 36, ``scan_en`` inverted at an SRAM's gate
+   survived, and the testbench document argues it. On rxsync's lane this took 35.34 to 34.54 mW (run 32).
 3. Units stopped by phase. Stop a unit only where the judged workload
    leaves it idle. A unit that the workload keeps busy saves nothing in
    the judged figure, and a new pin that a locked bench does not drive
@@ -855,7 +857,7 @@ be small:
    flops that it feeds, and add no buffering beyond what those bounds
    need.
 5. Leakage. Measure it at TT before you use this lever. rxsync's lane
-   leaks 0.70 of its 45.85 mW, 0.64 mW of it in the five SRAMs' Liberty,
+   leaks 0.70 of its 45.85 mW in release 1.4 (run 29), 0.64 mW of it in the five SRAMs' Liberty,
    so LVT swaps and downsizing had about 0.05 mW to recover and were not
    used.
 
