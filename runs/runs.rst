@@ -473,3 +473,101 @@ The record of each run is in the file named in the last column.
      - 26,606
      - 3,730
      - release_1.4.rst
+   * - 30
+     - 7961838
+     - lane and top, SRAM clock gating
+     - routed; lane sign-off (its record failed on release 1.4's figures); top power check alone
+     - +25.1 / +55.7
+     - 0
+     - +9.3 / +7.4
+     - 0
+     - 0
+     - 24,293 / 25,877
+     - 3,674 / 3,669
+     - release_1.5.rst
+   * - 31
+     - 84e292c's top RTL, 7961838's lane
+     - top, all top power levers
+     - routed; power check alone
+     - +79.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 27,528
+     - 3,812
+     - release_1.5.rst
+   * - 32
+     - 0fda380
+     - lane, multipliers gated
+     - routed; power check alone
+     - +29.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 24,498
+     - 3,681
+     - release_1.5.rst
+   * - 33
+     - 0fda380
+     - top without the CORDIC lever
+     - routed; power check alone (lanes counted at 0 mW, no lane report)
+     - +57.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 27,827
+     - 3,809
+     - release_1.5.rst
+   * - 34
+     - 84e292c
+     - lane and top
+     - routed, hand-off; lane sign-off PASS; project checks: top outline and top M5 layer RC missed
+     - +29.7 / +32.3
+     - 0
+     - +9.4 / +10.0
+     - 0
+     - 0
+     - 24,498 / 27,902
+     - 3,681 / 3,826
+     - release_1.5.rst
+   * - 35
+     - ca6306c
+     - draws of seeds 2, 3 and 4, two rounds
+     - routed; layer RC refit (top rewritten, then stable)
+     - not tabled
+     - not tabled
+     - not tabled
+     - not tabled
+     - not tabled
+     - not tabled
+     - not tabled
+     - release_1.5.rst
+   * - 36
+     - 6641f2d
+     - lane and top
+     - routed, hand-off, whole sign-off of both levels with --record, every project check, mutants with --seed 2
+     - +26.3 / +26.6
+     - 0
+     - +9.6 / +10.1
+     - 0
+     - 0
+     - 24,423 / 28,180
+     - 3,674 / 3,879
+     - release_1.5.rst
+   * - 37
+     - 762dcad
+     - lane and top, release 1.5
+     - ``make signoff`` from a clean checkout, in one piece (both levels
+       and every project script pass), then ``--release`` on
+       ``rxsync_lane`` and ``rxsync``
+     - +26.3 / +26.6
+     - 0
+     - +9.6 / +10.1
+     - 0
+     - 0
+     - 24,423 / 28,180
+     - 3,674 / 3,879
+     - release_1.5.rst
