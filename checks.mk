@@ -10,6 +10,9 @@ TOP_DIR ?= $(BUILD)/rxsync
 CHECKS ?= $(BUILD)/checks
 # The design description whose RTL and bench the simulations take
 DESIGN_JSON ?= design.json
+# Core clock period of the functional mode, from the top's design description
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+CORE_PERIOD_PS := $(shell python3 -c 'print(round($(CORE_PERIOD_NS) * 1000))')
 
 # Tool commands, when this file runs without the Makefile
 ifndef PNR_RUN
@@ -129,7 +132,7 @@ bench-probe: $(BENCH_PROBE)/files.f
 	@failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+test=\([a-z_]*\).*/\1/'); \
-	  $(call SIM_RUN,rxsync_tb,$(BENCH_PROBE)/files.f,$$plusargs +start_probe +period_ns=0.909) \
+	  $(call SIM_RUN,rxsync_tb,$(BENCH_PROBE)/files.f,$$plusargs +start_probe +period_ns=$(CORE_PERIOD_NS)) \
 	    > $(BENCH_PROBE)/$$name.log 2>&1; \
 	  verdict=$$(grep '^BENCH' $(BENCH_PROBE)/$$name.log | tail -n 1); \
 	  offsets=$$(grep -o 'start word offset checked on [0-9]* streams' $(BENCH_PROBE)/$$name.log); \
@@ -144,7 +147,7 @@ bench-probe: $(BENCH_PROBE)/files.f
 bench-probe-bad: $(BENCH_PROBE)/files.f
 	$(if $(SIM_RUN),,$(error SIM_RUN is not set, tools/tools.mk must give the simulator command))
 	@echo "bench-probe-bad: run late, expecting the start word 11 cycles after the fine-CFO sum"
-	@$(call SIM_RUN,rxsync_tb,$(BENCH_PROBE)/files.f,+test=late +start_probe +start_word_offset=11 +period_ns=0.909) \
+	@$(call SIM_RUN,rxsync_tb,$(BENCH_PROBE)/files.f,+test=late +start_probe +start_word_offset=11 +period_ns=$(CORE_PERIOD_NS)) \
 	  > $(BENCH_PROBE)/late_bad.log 2>&1 || true
 	@grep -E 'cycles after the fine-CFO sum was taken|^BENCH' $(BENCH_PROBE)/late_bad.log || true
 	@grep -q '^BENCH FAIL' $(BENCH_PROBE)/late_bad.log || \
@@ -450,9 +453,9 @@ ECO_CHECK = $(BUILD)/eco
 eco-repair: $(LANE)/route.odb flow/eco.tcl flow/kit_extract.tcl
 	@mkdir -p $(ECO_CHECK)
 	cp $(LANE)/route.odb $(LANE)/route.figures $(LANE)/route.spef $(ECO_CHECK)/
-	@period=$$(awk '$$1 == "setup_slack_ps" { printf "%d", 909 - $$2 - 8 }' $(LANE)/route.figures); \
+	@period=$$(awk '$$1 == "setup_slack_ps" { printf "%d", $(CORE_PERIOD_PS) - $$2 - 8 }' $(LANE)/route.figures); \
 	[ -n "$$period" ] || { echo "eco-repair: FAIL, no routed setup slack in $(LANE)/route.figures"; exit 1; }; \
-	sed "s/-period 909 /-period $$period /" constraints/rxsync_lane.func.sdc > $(ECO_CHECK)/tight.sdc; \
+	sed "s/-period $(CORE_PERIOD_PS) /-period $$period /" constraints/rxsync_lane.func.sdc > $(ECO_CHECK)/tight.sdc; \
 	grep -q -- "-period $$period " $(ECO_CHECK)/tight.sdc || { echo "eco-repair: FAIL, no core clock to tighten"; exit 1; }; \
 	echo "eco-repair: ECO of the routed lane against a core clock of $$period ps"
 	FLOW_LEVEL=rxsync_lane FLOW_WORK=$(ECO_CHECK) FLOW_TECH=$(TECH) FLOW_SDC=$(ECO_CHECK)/tight.sdc \

@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "clk_sample",

@@ -1,7 +1,7 @@
 # rxsync, functional mode
 
 # Core clock
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period 800 [get_ports clk_core]
 
 # Sample clock
 create_clock -name clk_sample -period 3125 [get_ports clk_sample]
@@ -82,7 +82,7 @@ set_input_delay {*}$apb -max 400 [get_ports {rst_core_n rst_sample_n presetn}]
 set_input_delay {*}$apb -min 0 [get_ports {rst_core_n rst_sample_n presetn}]
 # Each reset pin is asynchronous to every clock and enters through its
 # reset synchronizer, so its paths are bounded to one core period.
-set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_core_n rst_sample_n presetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_core_n rst_sample_n presetn}]
 # An asynchronous pin has no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_sample_n presetn}]
 
@@ -93,15 +93,15 @@ set_false_path -hold -from [get_ports {rst_core_n rst_sample_n presetn}]
 # bounded to one core period of data delay, whatever the clock latencies.
 
 # Core reset and flush requests into the sample clock
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
 # Sample reset and flush acknowledge into the core clock
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
 # Register read data and acknowledge into the APB clock
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # APB request, address and write data into the core clock
-set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # The APB chain's lockup latch hands the sample-clock flops on to the APB flops.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks pclk]
 # Asynchronous clocks have no hold relation into the sample clock.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]
 # Asynchronous clocks have no hold relation into the core clock.

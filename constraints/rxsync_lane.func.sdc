@@ -1,7 +1,7 @@
 # rxsync_lane, functional mode
 
 # Core clock
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period 800 [get_ports clk_core]
 
 # Sample clock
 create_clock -name clk_sample -period 3125 [get_ports clk_sample]
@@ -31,9 +31,9 @@ set_load 4 [all_outputs]
 # Boundary budgets
 #
 # Every lane port but rx_* has a flop behind it on both sides. Such a path
-# has 909 - 30 = 879 ps from flop to flop. The top takes 550 ps of it (its
+# has 800 - 30 = 770 ps from flop to flop. The top takes 550 ps of it (its
 # flop and the channel route to the farthest lane), which leaves the lane
-# 329 ps between its pin and its flop, across the SRAM row. The same 550 ps
+# 220 ps between its pin and its flop, across the SRAM row. The same 550 ps
 # holds on clk_sample. rx_* come straight from the top's pins, 4 um below
 # the lane, so they carry the top's 1.4 ns budget and 50 ps of route.
 source /opt/signoff/sdc.tcl
@@ -65,9 +65,9 @@ set_output_delay {*}$sample -min 0 [get_ports {scan_out[3]}]
 # to one core period of data delay, whatever the clock latencies.
 
 # Write pointer, FIFO words, flags and the sample reset into the core clock
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
 # Read pointer and the core reset back to the sample clock
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
 # Asynchronous clocks have no hold relation into the core clock.
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
 # Asynchronous clocks have no hold relation into the sample clock.

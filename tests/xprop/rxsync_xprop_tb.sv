@@ -6,7 +6,7 @@ module rxsync_xprop_tb;
 
   import rxsync_pkg::XCORR_TAPS;
 
-  localparam real CORE_PERIOD = 0.909;
+  localparam real CORE_PERIOD = 0.8;
   localparam real SAMPLE_PERIOD = 3.125;
   localparam real APB_PERIOD = 10.0;
   localparam int RESET_CYCLES = 16;
