@@ -551,6 +551,54 @@ top-stage-paths: $(TOP_DIR)/final.odb flow/stage_timing.tcl
 	  grep '^stage_timing' $(CHECKS)/rxsync.paths_$$stage.log; \
 	done
 
+# Core clock endpoints of a level by path class, with its clock gates
+#
+# CLASS_STAGE names the saved stage and CLASS_MARGIN_PS the slack below
+# which an endpoint is listed. The bad case reads the class table without
+# its multiplier and adder trees, so the placed lane must stop on one of
+# its correlator endpoints.
+PATHS = $(CHECKS)/paths
+CLASS_STAGE ?= place
+CLASS_MARGIN_PS ?= 0
+CLASS_TABLE ?= flow/path_classes.txt
+CLASS_ENV = CHECK_STAGE=$(CLASS_STAGE) CHECK_MARGIN_PS=$(CLASS_MARGIN_PS) CHECK_CLASSES=$(CLASS_TABLE) CHECK_OUT=$(PATHS)
+
+.PHONY: lane-path-classes top-path-classes path-classes-bad
+
+lane-path-classes: $(LANE)/$(CLASS_STAGE).odb flow/path_classes.tcl $(CLASS_TABLE)
+	@mkdir -p $(PATHS)
+	$(LANE_RC_ENV) $(CLASS_ENV) $(PNR_RUN) flow/path_classes.tcl 2>&1 \
+	  | tee $(PATHS)/rxsync_lane.$(CLASS_STAGE).$(CLASS_MARGIN_PS)ps.log
+	@grep -q '^path_classes: wrote ' $(PATHS)/rxsync_lane.$(CLASS_STAGE).$(CLASS_MARGIN_PS)ps.log || \
+	  { echo "lane-path-classes: FAIL, the report did not finish"; exit 1; }
+
+top-path-classes: $(TOP_DIR)/$(CLASS_STAGE).odb $(LANE)/views/rxsync_lane_ss.lib $(LANE)/views/rxsync_lane_ff.lib \
+                  flow/path_classes.tcl $(CLASS_TABLE)
+	@mkdir -p $(PATHS)
+	$(TOP_RC_ENV) $(CLASS_ENV) $(PNR_RUN) flow/path_classes.tcl 2>&1 \
+	  | tee $(PATHS)/rxsync.$(CLASS_STAGE).$(CLASS_MARGIN_PS)ps.log
+	@grep -q '^path_classes: wrote ' $(PATHS)/rxsync.$(CLASS_STAGE).$(CLASS_MARGIN_PS)ps.log || \
+	  { echo "top-path-classes: FAIL, the report did not finish"; exit 1; }
+
+PATHS_BAD = $(PATHS)/bad
+PATHS_BAD_MARGIN = 100
+
+path-classes-bad: $(LANE)/place.odb flow/path_classes.tcl $(CLASS_TABLE)
+	@mkdir -p $(PATHS_BAD)
+	grep -v '^{multiplier and adder trees} ' $(CLASS_TABLE) > $(PATHS_BAD)/classes.txt
+	@if cmp -s $(CLASS_TABLE) $(PATHS_BAD)/classes.txt; then \
+	  echo "path-classes-bad: FAIL, $(CLASS_TABLE) has no multiplier class to take out"; exit 1; \
+	fi
+	@echo "path-classes-bad: classifying the placed lane below $(PATHS_BAD_MARGIN) ps with $(PATHS_BAD)/classes.txt"
+	@if $(LANE_RC_ENV) CHECK_STAGE=place CHECK_MARGIN_PS=$(PATHS_BAD_MARGIN) CHECK_CLASSES=$(PATHS_BAD)/classes.txt \
+	    CHECK_OUT=$(PATHS_BAD) $(PNR_RUN) flow/path_classes.tcl > $(PATHS_BAD)/check.log 2>&1; then \
+	  echo "path-classes-bad: FAIL, the report passed a table without the multiplier class"; exit 1; \
+	fi
+	@grep 'unclassified endpoint' $(PATHS_BAD)/check.log || true
+	@grep -Eq 'path_classes: unclassified endpoint u_(xcorr|autocorr|derotate|ring)\.' $(PATHS_BAD)/check.log || \
+	  { echo "path-classes-bad: FAIL, the report did not stop on a multiplier endpoint"; exit 1; }
+	@echo "path-classes-bad: PASS, the report stopped on the unclassified endpoint"
+
 # Spare clusters of each level
 #
 # The record of the spare stage gives each spare's master and place. The
