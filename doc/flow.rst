@@ -755,6 +755,70 @@ to 70 hold buffers. The floor is there because flat timing read hold
 across the lane edge 4.4 ps below the top's own figure. The full table,
 with the sign-off readings, is in the correlation record.
 
+Path classes
+------------
+
+Before you change a block for a faster clock, sort its endpoints by unit
+and by kind of path, since a deep path is fixed in the RTL, a long wire in
+the floorplan or the placement, and only the rest by sizing and Vt.
+``flow/path_classes.tcl`` loads a saved stage as the flow times it and
+lists every setup endpoint of ``clk_core`` in the functional mode at SS
+whose worst slack lies below a margin, with its worst path::
+
+    make -f checks.mk lane-path-classes CLASS_STAGE=cts CLASS_MARGIN_PS=50
+    make -f checks.mk top-path-classes CLASS_STAGE=place
+
+``CLASS_STAGE`` is ``place``, ``cts``, ``global_route`` or ``final``, and
+``CLASS_MARGIN_PS`` is 0 unless you set it, which lists the failing
+endpoints. Set ``LANE``, ``TOP_DIR`` and ``TECH`` to read another build.
+The top is timed with the lane's views, which must lie in the lane's
+``views/`` folder beside the top's. The report goes to
+``build/checks/paths/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.STAGE.MARGINps.tsv``
+     - every endpoint below the margin with its class, startpoint, launching
+       clock, slack, depth, logic depth, data and wire delay, wire share
+       and SLVT share
+   * - ``LEVEL.STAGE.MARGINps.classes.txt``
+     - each class with its count, its worst slack and the figures of its
+       worst path, or a line that says that no endpoint lies below the
+       margin
+   * - ``LEVEL.STAGE.gates.tsv``, ``LEVEL.STAGE.gates.txt``
+     - every clock gate with the worst setup slack at its enable, the
+       startpoint and depth of that path, and whether the enable comes
+       straight from a register
+
+Depth counts the cells between the launching register, SRAM, lane or
+port and the endpoint, buffers and inverters included, and logic depth
+counts them without buffers and inverters. The data path is timed from the
+launching clock pin, or from a port's arrival, and its wire share counts
+only the delay from each driver to its loads, so the delay that a long
+wire adds to its driver is counted as cell delay. The SLVT share is taken
+over the cells of the depth.
+
+The classes come from ``flow/path_classes.txt``, an ordered list of name
+patterns on the launching clock, the startpoint and the endpoint, in which
+the first match wins. SRAM pins and clock gate enables come first, so that
+they are counted as such whatever drives them. An endpoint that no rule
+matches stops the report with its name, and you must then add a rule
+(``make -f checks.mk path-classes-bad`` shows the stop on a table without
+the multiplier class). Every endpoint of the top has a rule. In the lane,
+the ring buffer's position registers, the core side of the sample FIFO and
+the delay registers of the angle inputs have none, so a margin of about
+140 ps or more stops the report on release 1.5's RTL at 0.800 ns.
+
+An enable counts as straight from a register when it is driven by a
+register, an SRAM or a lane through buffers and inverters alone, or by one
+two-input cell whose inputs come that way from a register and from a
+register with ``reset`` or ``rst`` in its name. That cell is the OR with
+reset of the ``clock_gate`` wrapper, which the synthesis often maps as a
+NAND of the two registers' inverted outputs.
+
 Power analysis and recovery
 ---------------------------
 
