@@ -1038,3 +1038,161 @@ marked it, and the top that each lane's gathered words marked valid were
 taken at that edge. Sign-off builds its mutants without assertions, so a
 mutant that holds a gate open changes no port; such a survivor is argued
 in the testbench document.
+
+Release 1.6: a 1.25 GHz speed grade
+-----------------------------------
+
+Release 1.6 closes the block of release 1.5 at 1.25 GHz: ``clk_core`` has
+a period of 0.800 ns at SS, 0.63 V and 100 C, with the same uncertainties
+(30 ps setup, 8 ps hold), 5% OCV derates, scan flops and clock gates. The
+frame keeps three core cycles, which now carry 417 MS/s a chain against
+320 MS/s arriving. The start latency stays at most 30 core cycles, and the
+start word stays exactly 12 core cycles after the control takes the fine-CFO
+sum, so the CORDIC keeps its eight two-iteration stages. Every other target
+of release 1.5 holds, and the power goals are now judged at 0.800 ns.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+A path between two ``clk_core`` flops has 800 - 30 = 770 ps. Every bound on
+a crossing or an asynchronous input is one core period, 800 ps. The sample
+clock (3.125 ns), the APB clock (10 ns), scan shift at 100 MHz and the port
+budgets of the top do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - At 0.909 ns
+     - At 0.800 ns
+   * - flop to flop on ``clk_core``
+     - 879 ps
+     - 770 ps
+   * - lane boundary, the top's share
+     - 550 ps
+     - 550 ps
+   * - lane boundary, the lane's share (pin to flop, flop to pin)
+     - 329 ps
+     - 220 ps
+   * - demodulator ports, inside the top (400 ps outside)
+     - 479 ps
+     - 370 ps
+   * - crossings and reset pins (``set_max_delay``)
+     - 900 ps
+     - 800 ps
+   * - spare reach from a complete cluster
+     - 20 um
+     - 17.7 um
+
+Lane boundary
+~~~~~~~~~~~~~
+
+Every lane port but ``rx_*`` has a flop behind it on both sides. The lane's
+outputs leave from its result and sample flops, and the top captures them
+in the gathered words of each lane. The top drives ``ctrl_*`` and
+``cfg_*`` from the frame sequencer's and the register file's flops, and the
+lane takes them into its input flops. The top's share stays 550 ps: its
+flop, the route through the 12 um channels to the farthest lane and the
+repeaters on it. The lane's share is what remains, 220 ps, across the SRAM
+row between its north pins and its logic. Release 1.5's routed lane at
+0.800 ns used 189 ps of it from pin to flop and 170 ps from flop to pin
+(run 38). The lane's sign-off configuration holds the 550 ps as the port
+budget of every core and sample port but ``rx_*``.
+
+Demodulator ports
+~~~~~~~~~~~~~~~~~
+
+``out_data``, ``out_first``, ``out_last``, ``out_valid``, ``sb_data`` and
+``sb_valid`` are driven straight from flops of the output FIFO. ``out_ready``
+reaches only the next state of ``out_valid`` and the ``taken`` flop, and
+``sb_ready`` only ``sb_valid``, the spare word's valid and the drop flag,
+each through one or two gates. The head's staging register and the
+sideband's spare word take the word that arrives while a transfer is
+still being registered, so the valid/ready rules of the interface hold
+without a combinational path from a ready to the FIFO. With 400 ps outside
+and 30 ps of uncertainty, each of these paths has 370 ps inside the top.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+A gate's clock pin lies upstream of the flops that it feeds, so its
+enable must settle before a clock edge that arrives early. Each enable is
+a register, or an OR of registers with the reset, with two exceptions in
+release 1.5 that release 1.6 removes for the ring. The ring's three banks
+took their chip enable, 11 cells behind the lane's input flops and the
+read-position compares. In release 1.6 each bank's gate opens from
+``bank_open``, a register set one cycle ahead in every cycle in which a
+read-out or fine-CFO step may read the ring, and in the bank's own write
+cycles. The chip enable still selects the access, and the wrapper's
+assertion checks in every bench run that the macro is clocked at every
+access. A bank is now clocked in every cycle that may read, not only in
+its own reads, which costs about 1 mW a lane against the release 1.5
+power intent.
+
+The gates that synthesis infers for registers with an enable take that
+enable as the RTL writes it, and so do the top's output FIFO banks and
+metric history, whose enables are the store, fetch, write and read
+decisions. Their enables meet the gate's setup with over 100 ps to spare
+after the tree, and they are left as they are.
+
+Spare reach
+~~~~~~~~~~~
+
+A change that uses a spare may detour a wire by 5% of the core period, 40
+ps at 0.800 ns. Release 1.3 derived a reach of 20 um from 45 ps (Spare
+clusters), and the same rule gives 20 x 40 / 45 = 17.8 um, so every logic
+cell must lie within 17.7 um of a complete cluster. Release 1.5's farthest
+judged cells (15.7 um in the lane and 17.5 um at the top) already meet it.
+
+Path classes and fixes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's RTL was taken through the whole flow at 0.800 ns first (run
+38), and the endpoints of ``clk_core`` were sorted by unit and by class of
+path (``make -f checks.mk lane-path-classes top-path-classes``). A class
+whose depth is the cause is fixed in the RTL, one whose wire is the cause
+in the floorplan or the placement, and only the rest by sizing and Vt,
+under the cap of 28% SLVT at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 38, after placement
+     - Run 38, after the tree
+     - Cause and fix
+   * - multiplier and adder trees (lane cross-correlator sum)
+     - -53.1 ps, 12 endpoints, 13 cells
+     - +22.6 ps
+     - depth. A stage in the group sum moves ``corr_valid`` by a cycle past
+       the one-frame life of the autocorrelator's and the ring's results,
+       which the lane's result flops take in the same cycle. Closed by
+       sizing and Vt at 27% SLVT.
+   * - demodulator ports (output FIFO markers into ``out_first``)
+     - -36.2 ps, 2 endpoints, 13 cells
+     - above +50 ps
+     - depth of the marker read. Closed by placement and sizing.
+   * - CORDIC and NCO
+     - +36.0 ps, 35 endpoints
+     - +43.0 ps
+     - depth of two iterations a stage, already SLVT. Closed by sizing
+       and Vt within the eight stages.
+   * - ring bank clock gates
+     - +166 ps at the gate, 11 cells
+     - +93 ps at the gate
+     - enable from logic. RTL: ``bank_open`` one cycle ahead.
+   * - lane boundary, crossings and reset pins, combiner
+     - above 0 ps
+     - +23.1 ps and more
+     - none needed
+
+Power
+~~~~~
+
+The power goals of release 1.5 hold at 0.800 ns: at most 39.0 mW a lane
+and 186.4 mW for the block, each lane counted with its own run's figure.
+With every lane at its ceiling, the top's own power may be at most
+186.4 - 4 x 39.0 = 30.4 mW. The top's idle-listening power is compared at
+one clock: release 1.6's top with the core clock at 0.909 ns against
+release 1.5's 23.42 mW, which must not rise, and its figure at 0.800 ns is
+recorded beside it.

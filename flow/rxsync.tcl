@@ -73,7 +73,8 @@ set spare_regions {
     {foot2 2 1 {242.0 1.08 312.0 4.05}}
     {foot3 1 1 {408.0 1.08 432.0 4.05}}
 }
-set spare_reach 20.0
+# A change may detour a wire by 5% of the core period, 40 ps at 0.800 ns
+set spare_reach 17.7
 
 # Scan: two chains on the core clock, one on the APB clock. The few
 # sample-clock flops of the top lead the APB chain behind a lockup latch.

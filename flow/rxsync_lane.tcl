@@ -64,7 +64,8 @@ set port_buffer BUFx2_ASAP7_75t_L
 set spare_regions {
     {core 4 4 {1.08 1.08 107.568 69.12}}
 }
-set spare_reach 20.0
+# A change may detour a wire by 5% of the core period, 40 ps at 0.800 ns
+set spare_reach 17.7
 
 # Scan: three chains on the core clock, one on the sample clock
 set scan_chains {
