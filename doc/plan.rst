@@ -1164,10 +1164,11 @@ under the cap of 28% SLVT at each level.
    * - multiplier and adder trees (lane cross-correlator sum)
      - -53.1 ps, 12 endpoints, 13 cells
      - +22.6 ps
-     - depth. A stage in the group sum moves ``corr_valid`` by a cycle past
-       the one-frame life of the autocorrelator's and the ring's results,
-       which the lane's result flops take in the same cycle. Closed by
-       sizing and Vt at 27% SLVT.
+     - depth. The lane's result flops take the autocorrelator's and the
+       ring's sums in the last cycle before the next step replaces them
+       (seven cycles after a step), so a stage in the group sum, which
+       delays the cross-correlation power by a cycle, needs a stage on both
+       sums too. Closed by sizing and Vt instead, at 27% SLVT.
    * - demodulator ports (output FIFO markers into ``out_first``)
      - -36.2 ps, 2 endpoints, 13 cells
      - above +50 ps
