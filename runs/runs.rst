@@ -571,3 +571,28 @@ The record of each run is in the file named in the last column.
      - 24,423 / 28,180
      - 3,674 / 3,879
      - release_1.5.rst
+   * - 38
+     - 4604566
+     - lane and top, release 1.5's RTL at 0.800 ns
+     - routed, timing ECO; path classes after placement and the tree;
+       power of release 1.5's layouts at 0.800 ns
+     - +27.5 / +20.5
+     - 0
+     - +8.4 / +10.0
+     - 0
+     - 0
+     - 25,357 / 28,145
+     - 3,740 / 3,841
+     - release_1.6.rst
+   * - 39
+     - bd0b9a8
+     - lane and top, ring bank gates from a register
+     - routed, timing ECO, hand-off views
+     - +28.9 / +32.2
+     - 0
+     - +9.2 / +6.7
+     - 0
+     - 0
+     - 25,178 / 27,712
+     - 3,731 / 3,806
+     - release_1.6.rst
