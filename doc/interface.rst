@@ -21,7 +21,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 1.1 GHz
+     - core clock, 1.25 GHz (1.1 GHz up to release 1.5)
    * - ``clk_sample``
      - in
      - 1
@@ -187,6 +187,13 @@ word arrives) (2 cycles of normalization, 8 of vectoring, the unwrap, the
 sideband register). The start latency is therefore the number of cycles from
 the rise of ``sb_valid`` for the start word to the first cycle in which
 ``out_valid`` and ``out_first`` are high, plus 12, and it must not exceed 30.
+
+Every latency in this document is counted in core cycles. Release 1.6
+raises the core clock from 1.1 GHz to 1.25 GHz and changes none of them:
+the start word still comes 12 cycles after the fine-CFO sum, the start
+latency is at most 30 cycles (13 in the bench's packets), and the lane's
+``corr_valid`` and ``derot_valid`` keep their latencies. A read-out word
+every three core cycles is now 417 MS/s a chain.
 
 Read-out runs at one word every three core cycles while the ring holds unread
 samples and the output FIFO (512 words) has room. If ``out_ready`` stays low
