@@ -819,6 +819,48 @@ register with ``reset`` or ``rst`` in its name. That cell is the OR with
 reset of the ``clock_gate`` wrapper, which the synthesis often maps as a
 NAND of the two registers' inverted outputs.
 
+Closing a faster clock
+----------------------
+
+Release 1.6 took rxsync from 0.909 to 0.800 ns with this procedure. Use it
+for your block's own speed grade.
+
+1. Change the period in every place that holds it: both levels' SDC
+   (``create_clock`` and every ``set_max_delay`` of one core period), the
+   design descriptions ``design.json`` and ``designs/*.json``, which set
+   the period of sign-off's bench, and the budgets derived from it in the
+   specification. The project's checks read the period from
+   ``design.json``.
+2. Run the unchanged RTL through the whole flow at the new period and keep
+   that build. Sort its endpoints after placement and after the tree
+   (Path classes), and write down for each failing class its worst slack,
+   count, depth and wire share, and the gate report.
+3. Decide each class's fix before you change anything. A class whose depth
+   is the cause gets an RTL change, but only where the schedule has room:
+   check every register that lives exactly one frame and every SRAM's read
+   and write cycles before you add a stage. A class whose wire is the
+   cause gets a floorplan, pin or placement change. Whatever remains goes
+   to sizing and Vt, which the flow's repairs do, under the SLVT cap of
+   ``flow/cells/vt.txt``.
+4. Judge each change at placement or after the tree, and route only with
+   timing nearly met. Each RTL commit names the class and slack behind it.
+5. Watch the SLVT share at every stage. Synthesis picks the Vt mix, and a
+   small RTL change can move its share by several points: in run 39 one
+   form of the ring change gave 29.5% after synthesis and stopped the
+   placement stage at the cap, and another gave the same share after
+   synthesis but 20.6% after placement.
+6. Measure power, IR drop, flat timing and the stage margins again, since
+   the clock raises the dynamic power, and judge any figure that was fixed
+   at the old clock (the top's idle power) at the old clock too.
+
+For rxsync the unchanged RTL met 0.800 ns after the tree at both levels
+(run 38): the lane at +22.6 ps with 27.1% SLVT, the top at +23.1 ps. Two
+classes failed after placement, the lane's cross-correlator sum (-53.1
+ps, depth 13) and the top's output markers (-36.2 ps, depth 13), and
+repair after the tree closed both. The only RTL change was the ring banks'
+clock gates, whose enable ran 11 cells deep (rxsync specification, Release
+1.6: a 1.25 GHz speed grade).
+
 Power analysis and recovery
 ---------------------------
 
@@ -829,7 +871,7 @@ clock, sequential, combinational and macro power, and the figure of every
 instance in ``power/instances.tsv``. An SRAM counts with the
 specification's estimate plus what its Liberty charges: 1.345 pJ on every
 edge of its clock whatever the chip enable does, and 0.13 mW of leakage,
-about 3.1 mW a macro at 1.1 GHz. At the top, each lane counts with the
+about 3.1 mW a macro at 1.1 GHz and 3.5 mW at 1.25 GHz. At the top, each lane counts with the
 ``power_mw`` of the lane's own run in ``build/signoff/rxsync_lane``, so
 sign off the lane before you judge the top. If that report is missing,
 the check counts each lane at 0 mW and says so only in a note (``the
