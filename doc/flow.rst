@@ -845,10 +845,11 @@ for your block's own speed grade.
 4. Judge each change at placement or after the tree, and route only with
    timing nearly met. Each RTL commit names the class and slack behind it.
 5. Watch the SLVT share at every stage. Synthesis picks the Vt mix, and a
-   small RTL change can move its share by several points: in run 39 one
-   form of the ring change gave 29.5% after synthesis and stopped the
-   placement stage at the cap, and another gave the same share after
-   synthesis but 20.6% after placement.
+   small RTL change can move its share by several points. For run 39 a
+   first form of the ring change gave 28.9% after synthesis and 29.5% at
+   placement, which stopped the stage at the cap. The form that was kept
+   gave 29.5% after synthesis and 20.6% after placement, where timing-driven
+   global placement had swapped cells back to LVT.
 6. Measure power, IR drop, flat timing and the stage margins again, since
    the clock raises the dynamic power, and judge any figure that was fixed
    at the old clock (the top's idle power) at the old clock too.
