@@ -848,8 +848,8 @@ for your block's own speed grade.
    small RTL change can move its share by several points. For run 39 a
    first form of the ring change gave 28.9% after synthesis and 29.5% at
    placement, which stopped the stage at the cap. The form that was kept
-   gave 29.5% after synthesis and 20.6% after placement, where timing-driven
-   global placement had swapped cells back to LVT.
+   gave 29.5% after synthesis and 20.9% after the timing-driven global
+   placement, which resizes cells as it places them.
 6. Measure power, IR drop, flat timing and the stage margins again, since
    the clock raises the dynamic power, and judge any figure that was fixed
    at the old clock (the top's idle power) at the old clock too.
