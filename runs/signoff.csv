@@ -30,18 +30,18 @@ rxsync_flush,setup_slack_ns,0.033042
 rxsync_flush,synth_cells,21822
 rxsync_flush,timed_endpoints,20877
 rxsync_flush,wire_length_um,276947
-rxsync_lane,bench_cycles,34466
-rxsync_lane,cell_area_um2,3674.06
+rxsync_lane,bench_cycles,39161
+rxsync_lane,cell_area_um2,3731.14
 rxsync_lane,core_area_um2,7130.44
 rxsync_lane,die_area_um2,12203.3
 rxsync_lane,excepted_endpoints,108
 rxsync_lane,exceptions,10
-rxsync_lane,hold_slack_ns,0.009576
-rxsync_lane,logic_power_mw,9.57736
-rxsync_lane,max_delays_ns,0.9
-rxsync_lane,period_ns,0.909
-rxsync_lane,power_mw,34.6302
-rxsync_lane,setup_slack_ns,0.026487
-rxsync_lane,synth_cells,21543
-rxsync_lane,timed_endpoints,20752
-rxsync_lane,wire_length_um,131635
+rxsync_lane,hold_slack_ns,0.009238
+rxsync_lane,logic_power_mw,10.0223
+rxsync_lane,max_delays_ns,0.8
+rxsync_lane,period_ns,0.8
+rxsync_lane,power_mw,37.679
+rxsync_lane,setup_slack_ns,0.029285
+rxsync_lane,synth_cells,22186
+rxsync_lane,timed_endpoints,20764
+rxsync_lane,wire_length_um,134858
