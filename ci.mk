@@ -32,7 +32,8 @@ ci: tools-check ci-function ci-flow ci-early ci-checks
 OWN_CHECKS = lane-check-floorplan top-check-floorplan lane-scan-shift top-scan-shift lane-check-targets top-check-targets \
              lane-check-rc top-check-rc check-flat top-check-ir xprop bench-probe eco-repair \
              lane-check-spares top-check-spares \
-             lane-power-breakdown top-power-breakdown power-breakdown-bad idle-power
+             lane-power-breakdown top-power-breakdown power-breakdown-bad top-power-breakdown-bad \
+             idle-power
 
 .PHONY: signoff
 signoff: lane top handoff

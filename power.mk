@@ -6,7 +6,7 @@ POWER_CHECKS = $(BUILD)/checks/power
 POWER_BREAKDOWN = python3 flow/power_breakdown.py --layout-tool "$(PNR_RUN)"
 POWER_SCRIPTS = flow/power_breakdown.py flow/power_netlist.tcl
 
-.PHONY: lane-power-breakdown top-power-breakdown power-breakdown-bad idle-power
+.PHONY: lane-power-breakdown top-power-breakdown power-breakdown-bad top-power-breakdown-bad idle-power
 
 # Breakdown of each level's signed-off power by unit and kind, with the
 # activity of its SRAMs and clock gates
@@ -44,6 +44,28 @@ power-breakdown-bad: $(POWER_SCRIPTS)
 	$(call power_bad_case,cut_line,-c 1000000,line cut short)
 	$(call power_bad_case,cut_rows,-n 20000,instances without power)
 	@echo "power-breakdown-bad: PASS, the breakdown failed on both cut power tables"
+
+# The top's breakdown must fail on a run that counted the lanes at 0 mW,
+# which the power check does when it finds no lane report. The copy of the
+# top's run takes the lanes out of its notes and figures as the check does.
+TOP_POWER_BAD = $(POWER_CHECKS)/top_bad
+
+top-power-breakdown-bad: $(POWER_SCRIPTS) tests/faults/uncount_lanes.py
+	rm -rf $(TOP_POWER_BAD)
+	@mkdir -p $(TOP_POWER_BAD)/power $(TOP_POWER_BAD)/activity
+	ln -s $(abspath $(SIGNOFF_OUT)/rxsync/power/instances.tsv) $(TOP_POWER_BAD)/power/instances.tsv
+	ln -s $(abspath $(SIGNOFF_OUT)/rxsync/activity/activity.tcl) $(TOP_POWER_BAD)/activity/activity.tcl
+	python3 tests/faults/uncount_lanes.py --top $(SIGNOFF_OUT)/rxsync/report.json \
+	  --lane $(SIGNOFF_OUT)/rxsync_lane/report.json --out $(TOP_POWER_BAD)/report.json
+	@echo "top-power-breakdown-bad: running on $(TOP_POWER_BAD), whose lanes count at 0 mW"
+	@if $(POWER_BREAKDOWN) --signoff $(TOP_POWER_BAD) --layout $(TOP) \
+	  --partition-report $(SIGNOFF_OUT)/rxsync_lane/report.json > $(TOP_POWER_BAD)/breakdown.log 2>&1; then \
+	  echo "top-power-breakdown-bad: FAIL, the breakdown passed the lanes at 0 mW"; exit 1; \
+	fi
+	@grep '^power_breakdown: FAIL' $(TOP_POWER_BAD)/breakdown.log
+	@grep -q '^power_breakdown: FAIL, the power check counted rxsync_lane at 0 mW' $(TOP_POWER_BAD)/breakdown.log || \
+	  { echo "top-power-breakdown-bad: FAIL, no message on the lanes at 0 mW"; exit 1; }
+	@echo "top-power-breakdown-bad: PASS, the breakdown failed on the lanes counted at 0 mW"
 
 # Top's own power while it listens to noise: the power check on the noise
 # run's window, less the lanes at their own runs' power

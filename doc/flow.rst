@@ -770,8 +770,9 @@ about 3.1 mW a macro at 1.1 GHz. At the top, each lane counts with the
 sign off the lane before you judge the top. If that report is missing,
 the check counts each lane at 0 mW and says so only in a note (``the
 power of rxsync_lane ... is only what Liberty and power.macro_mw state``):
-run 33's top came out at 25.2 mW that way. Read the note, or compare
-``macro_power_mw`` with four times the lane's figure.
+run 33's top came out at 25.2 mW that way. ``make top-power-breakdown``
+fails when the top's run names no figure for the lanes, counts them at
+0 mW, or counts another figure than the lane's own report gives.
 
 Measure before you change anything. Both breakdown targets and the idle
 run are part of ``make signoff``.
@@ -794,6 +795,10 @@ run are part of ``make signoff``.
      - copies of the lane's run with the power table cut within a line and
        after 20,000 lines
      - the breakdown must fail on both and say why
+   * - ``make top-power-breakdown-bad``
+     - a copy of the top's run with the lanes taken out of its notes and
+       figures, as the power check writes it when it finds no lane report
+     - the breakdown must fail and say that the lanes count at 0 mW
    * - ``make idle-power``
      - ``signoff/rxsync_idle.toml``, the top bench's ``noise`` run with a
        window of 2,500 to 25,500 ns

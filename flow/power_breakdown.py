@@ -25,6 +25,7 @@ FIGURES = [
 INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 ACTIVITY_LINE = re.compile(r'^set "?::so::activity\((.+)\)"? \{(\S+) (\S+)\}$')
 LANE_NOTE = re.compile(r"each (\S+) counts with the ([0-9.]+) mW of its own run")
+LIBERTY_NOTE = re.compile(r"the power of (.+) is only what Liberty and power\.macro_mw state")
 
 # Cell kinds by master name
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
@@ -186,6 +187,69 @@ def read_activity(folder):
     if not loader or last != "}":
         fail(f"{path} ends before its loader block")
     return activity
+
+
+# Power that the level's check counted for each hardened partition, from its notes
+def counted_partitions(folder, power_check, partitions, instances, rows):
+    path = folder / "report.json"
+    notes = power_check.get("notes")
+    if partitions and not isinstance(notes, list):
+        fail(f"{path}: the power check has no notes, so it names no power figure for {', '.join(partitions)}")
+
+    # Read every note that names a partition
+    counted = {}
+    liberty_only = set()
+    for note in notes or []:
+        named = [master for master in partitions if re.search(rf"(?<![\w.]){re.escape(master)}(?![\w.])", note)]
+        if not named:
+            continue
+        figure = LANE_NOTE.fullmatch(note)
+        liberty = LIBERTY_NOTE.match(note)
+        if figure and figure.group(1) in partitions:
+            if figure.group(1) in counted:
+                fail(f"{path}: two figures for {figure.group(1)} in the power check's notes")
+            counted[figure.group(1)] = float(figure.group(2))
+        elif liberty:
+            liberty_only.update(master for master in named if master in liberty.group(1).split(", "))
+        else:
+            fail(f"{path}: power check note not understood: {note!r}")
+
+    # Every instance of a partition must count with its own run's figure
+    for master in sorted(partitions):
+        names = sorted(name for name, inst in instances.items() if inst["master"] == master)
+        absent = [name for name in names if name not in rows]
+        if absent:
+            fail(f"{folder / 'power' / 'instances.tsv'} names no power for {master} instance {', '.join(absent)}")
+        if master in counted and master in liberty_only:
+            fail(f"{path}: the power check notes give {master} both its own run's figure and its Liberty alone")
+        if master in liberty_only:
+            liberty_mw = ", ".join(f"{name} {1e3 * rows[name][4]:.3f}" for name in names)
+            amount = "0 mW" if all(rows[name][4] < 5e-7 for name in names) else "its Liberty's power alone"
+            fail(f"the power check counted {master} at {amount}: its notes name no figure of {master}'s own run, "
+                 f"only its Liberty ({liberty_mw} mW in the power table)")
+        if master not in counted:
+            fail(f"{path} names no power figure for {master} ({', '.join(names)}): no note of the power check "
+                 f"says what each counts with")
+        if counted[master] < 0.005:
+            fail(f"the power check counted each {master} ({', '.join(names)}) at 0 mW")
+    return counted
+
+
+def read_partition_reports(paths, level_name, partitions):
+    own_runs = {}
+    for path in paths:
+        partition, partition_figures, partition_check = read_report(Path(path).parent)
+        name = partition.get("top")
+        if name not in partitions:
+            fail(f"{path} is the report of {name}, which {level_name} does not hold")
+        if partition_check.get("status") != "pass":
+            fail(f"{path}: the power check of {name} did not pass ({partition_check.get('status')})")
+        own_runs[name] = (path, partition_figures["power_mw"])
+    for master, count in sorted(partitions.items()):
+        if master not in own_runs:
+            fail(f"{level_name} holds {count} x {master}: give the report of {master}'s own run with "
+                 f"--partition-report")
+    return own_runs
 
 
 def read_netlist(layout, tool):
@@ -425,6 +489,19 @@ def breakdown(arguments):
     progress(f"reading the connectivity of {layout}/final.odb")
     ports, instances = read_netlist(layout, arguments.layout_tool)
 
+    # Check what the power check counted for the hardened partitions
+    partitions = Counter(inst["master"] for inst in instances.values()
+                         if inst["type"] == "BLOCK" and not inst["master"].startswith("fakeram"))
+    counted = counted_partitions(signoff, power_check, partitions, instances, rows)
+    own_runs = read_partition_reports(arguments.partition_report or [], level_name, partitions)
+    for master, count in sorted(partitions.items()):
+        path, power_mw = own_runs[master]
+        if abs(counted[master] - power_mw) > 0.006:
+            fail(f"the power check counted each {master} at {counted[master]:.2f} mW, but its own run "
+                 f"{path} gives {power_mw:.3f} mW")
+        progress(f"{count} x {master} counted at {counted[master]:.2f} mW each, as its own run gives")
+    partition_power = {master: power_mw for master, (_, power_mw) in own_runs.items()}
+
     # Match the power table with the layout
     missing = sorted(set(instances) - set(rows))
     extra = sorted(set(rows) - set(instances))
@@ -443,22 +520,7 @@ def breakdown(arguments):
     shares = level.attribute()
 
     # Count the hardened partitions at their own runs' power, and the SRAM estimates
-    partitions = Counter(inst["master"] for name, inst in instances.items()
-                         if level.is_macro(name) and not level.is_sram(name))
-    notes = {match.group(1): float(match.group(2))
-             for note in power_check.get("notes", []) for match in [LANE_NOTE.search(note)] if match}
-    for path in arguments.partition_report or []:
-        partition, partition_figures, _ = read_report(Path(path).parent)
-        name = partition.get("top")
-        if name in notes and abs(notes[name] - partition_figures["power_mw"]) > 0.006:
-            fail(f"{path} gives {partition_figures['power_mw']:.3f} mW for {name}, the level's run counted "
-                 f"{notes[name]:.2f} mW")
-        notes[name] = partition_figures["power_mw"]
-    partition_mw = 0.0
-    for master, count in partitions.items():
-        if master not in notes:
-            fail(f"report.json does not give the power of {master}'s own run")
-        partition_mw += count * notes[master]
+    partition_mw = sum(count * partition_power[master] for master, count in partitions.items())
     cells_mw = sum(sums)
     estimate_mw = figures["power_mw"] - cells_mw - partition_mw
     sram_mw = 1e3 * sum(rows[name][4] for name in instances if level.is_sram(name))
@@ -511,7 +573,7 @@ def breakdown(arguments):
         if abs(sum(values.values())) >= 0.0005:
             row(unit, values, sum(values.values()))
     for master, count in partitions.items():
-        row(f"{count} x {master} (own runs, fixed)", {}, count * notes[master], own=False)
+        row(f"{count} x {master} (own runs, fixed)", {}, count * partition_power[master], own=False)
     row("SRAM estimates (fixed)", {"SRAM": estimate_mw}, estimate_mw)
     kind_totals = {kind: sum(table[unit].get(kind, 0.0) for unit in table) for kind in KINDS}
     kind_totals["SRAM"] += estimate_mw
