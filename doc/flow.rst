@@ -803,7 +803,7 @@ run are part of ``make signoff``.
      - ``signoff/rxsync_idle.toml``, the top bench's ``noise`` run with a
        window of 2,500 to 25,500 ns
      - the top's own idle-listening power, the run's ``power_mw`` less four
-       times the lane's
+       times the lane's, both runs at one core period
 
 The breakdown gives each instance to a unit by its name. Cells with
 generated names go to the units whose registers their logic feeds, shared
