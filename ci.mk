@@ -33,7 +33,7 @@ OWN_CHECKS = lane-check-floorplan top-check-floorplan lane-scan-shift top-scan-s
              lane-check-rc top-check-rc check-flat top-check-ir xprop bench-probe eco-repair \
              lane-check-spares top-check-spares \
              lane-power-breakdown top-power-breakdown power-breakdown-bad top-power-breakdown-bad \
-             idle-power
+             idle-power idle-power-1g1 idle-power-bad
 
 .PHONY: signoff
 signoff: lane top handoff

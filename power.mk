@@ -6,7 +6,8 @@ POWER_CHECKS = $(BUILD)/checks/power
 POWER_BREAKDOWN = python3 flow/power_breakdown.py --layout-tool "$(PNR_RUN)"
 POWER_SCRIPTS = flow/power_breakdown.py flow/power_netlist.tcl
 
-.PHONY: lane-power-breakdown top-power-breakdown power-breakdown-bad top-power-breakdown-bad idle-power
+.PHONY: lane-power-breakdown top-power-breakdown power-breakdown-bad top-power-breakdown-bad idle-power \
+        idle-power-1g1 idle-power-bad
 
 # Breakdown of each level's signed-off power by unit and kind, with the
 # activity of its SRAMs and clock gates
@@ -74,3 +75,44 @@ IDLE_OUT = $(SIGNOFF_OUT)/rxsync_idle
 idle-power: signoff/rxsync_idle.toml flow/idle_power.py
 	$(SIGNOFF) run signoff/rxsync_idle.toml --only power --out $(IDLE_OUT) -j $(THREADS)
 	python3 flow/idle_power.py --idle $(IDLE_OUT) --lane $(SIGNOFF_OUT)/rxsync_lane
+
+# The same at release 1.5's core period, against release 1.5's figure,
+# which must not be exceeded (rxsync specification, Release 1.5: power
+# recovery at 1.1 GHz). Copies of the SDCs, design descriptions and
+# configurations with the core clock at that period go under $(CLOCK_1G1),
+# and the top counts each lane with the lane's own run at that period.
+#
+# The lane's run includes LVS, because the top takes a lane run's figure
+# only when the run's inputs hold the lane's GDS. Both runs are kept out of
+# $(SIGNOFF_OUT), because the top's power check may take any lane run there
+# whose inputs hold that GDS, whatever its core period.
+CLOCK_1G1 = $(BUILD)/clock_1g1
+PERIOD_1G1_NS = 0.909
+IDLE_1G1_MAX_MW = 23.42
+LANE_1G1_OUT = $(CLOCK_1G1)/runs/rxsync_lane
+IDLE_1G1_OUT = $(CLOCK_1G1)/runs/rxsync_idle
+
+idle-power-1g1: flow/core_period.py flow/idle_power.py signoff/rxsync_lane.toml signoff/rxsync.toml signoff/rxsync_idle.toml
+	rm -rf $(CLOCK_1G1)
+	python3 flow/core_period.py --period-ns $(PERIOD_1G1_NS) --out $(CLOCK_1G1) \
+	  --macro-report rxsync_lane=$(LANE_1G1_OUT)/report.json signoff/rxsync_lane.toml signoff/rxsync_idle.toml
+	$(SIGNOFF) run $(CLOCK_1G1)/signoff/rxsync_lane.toml --only lvs,power --out $(LANE_1G1_OUT) -j $(THREADS)
+	$(SIGNOFF) run $(CLOCK_1G1)/signoff/rxsync_idle.toml --only power --out $(IDLE_1G1_OUT) -j $(THREADS)
+	@grep -m1 'core period' $(IDLE_1G1_OUT)/activity/run.log
+	python3 flow/idle_power.py --idle $(IDLE_1G1_OUT) --lane $(LANE_1G1_OUT) \
+	  --period-ns $(PERIOD_1G1_NS) --max-mw $(IDLE_1G1_MAX_MW)
+
+# The idle figure must fail when the lane's run has another core period
+# than the top's, as the signed-off lane has against the idle run at
+# release 1.5's period
+idle-power-bad: flow/idle_power.py
+	@mkdir -p $(POWER_CHECKS)
+	@echo "idle-power-bad: the idle run at $(PERIOD_1G1_NS) ns with the lane's run at the signed-off period"
+	@if python3 flow/idle_power.py --idle $(IDLE_1G1_OUT) --lane $(SIGNOFF_OUT)/rxsync_lane \
+	  > $(POWER_CHECKS)/idle_bad.log 2>&1; then \
+	  echo "idle-power-bad: FAIL, the idle figure passed two core periods"; exit 1; \
+	fi
+	@grep '^idle_power: FAIL' $(POWER_CHECKS)/idle_bad.log
+	@grep -q '^idle_power: FAIL, the idle run clocks the core at $(PERIOD_1G1_NS) ns and the lane' $(POWER_CHECKS)/idle_bad.log || \
+	  { echo "idle-power-bad: FAIL, no message on the two core periods"; exit 1; }
+	@echo "idle-power-bad: PASS, the idle figure failed on two core periods"

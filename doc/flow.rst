@@ -770,9 +770,17 @@ about 3.1 mW a macro at 1.1 GHz. At the top, each lane counts with the
 sign off the lane before you judge the top. If that report is missing,
 the check counts each lane at 0 mW and says so only in a note (``the
 power of rxsync_lane ... is only what Liberty and power.macro_mw state``):
-run 33's top came out at 25.2 mW that way. ``make top-power-breakdown``
-fails when the top's run names no figure for the lanes, counts them at
-0 mW, or counts another figure than the lane's own report gives.
+run 33's top came out at 25.2 mW that way. The check also ignores a lane
+run whose inputs do not hold the lane's GDS, such as a run of the power
+check alone, so a lane run that the top is to count must include the
+``lvs`` check. It may take such a run from another folder under
+``build/signoff`` whatever its core period. An idle run at 0.800 ns, whose
+``build/signoff/rxsync_lane`` held a run of the power check alone, counted
+the lanes at 34.63 mW, the figure of a lane run at 0.909 ns in
+``build/signoff/rxsync_lane_1g1``. Keep lane runs at another period out of
+that folder. ``make top-power-breakdown`` fails when the top's run names
+no figure for the lanes, counts them at 0 mW, or counts another figure
+than the lane's own report gives.
 
 Measure before you change anything. Both breakdown targets and the idle
 run are part of ``make signoff``.
@@ -804,6 +812,17 @@ run are part of ``make signoff``.
        window of 2,500 to 25,500 ns
      - the top's own idle-listening power, the run's ``power_mw`` less four
        times the lane's, both runs at one core period
+   * - ``make idle-power-1g1``
+     - copies of both levels' functional SDCs, design descriptions and
+       configurations with the core clock at 0.909 ns, in
+       ``build/clock_1g1/``; the lane's LVS and power checks and the idle
+       run at that period, in ``build/clock_1g1/runs/``
+     - the top's own idle-listening power at release 1.5's clock, which
+       must not exceed release 1.5's 23.42 mW
+   * - ``make idle-power-bad``
+     - the idle run of ``make idle-power-1g1`` with the lane's run at the
+       signed-off period
+     - the idle figure must fail on the two core periods
 
 The breakdown gives each instance to a unit by its name. Cells with
 generated names go to the units whose registers their logic feeds, shared
@@ -823,7 +842,15 @@ out from the bench and the case. rxsync's noise samples run from 835.7 to
 autocorrelator's delay line and the 256-entry histories hold noise alone,
 and closes 110 samples before the end, with no register access inside it.
 Record the top's own idle power before and after each change. It has no
-bound but must not rise.
+bound but must not rise. When a release changes the core clock, compare it
+at the old period. ``flow/core_period.py`` writes copies of the SDCs,
+design descriptions and sign-off configurations with only the core period
+changed, and with it the bounds of one core period on crossings and reset
+pins. The bench takes its period from the design description and the power
+check from the SDC, and the check's ``period/clk_core`` item states both.
+Each lane in such a run must count with the lane's own run at the same
+period, so the copy of the top's configuration names that run as the
+lane's report.
 Lane idle power is not measured, because the lane bench has no idle run.
 
 Take the levers in this order, and skip any that the breakdown shows to
