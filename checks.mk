@@ -19,7 +19,8 @@ ifndef PNR_RUN
 include tools/tools.mk
 endif
 
-.PHONY: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad bench-probe bench-probe-bad
+.PHONY: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad bench-probe bench-probe-bad \
+        bench-probe-pending-bad
 
 # Floorplan and scan targets of the placed lane
 LANE_CHECK_ENV = FLOW_LEVEL=rxsync_lane FLOW_TECH=$(TECH) CHECK_NETLIST=$(LANE)/synth.v
@@ -126,22 +127,49 @@ $(BENCH_PROBE)/files.f: $(DESIGN_JSON) FORCE
 	   echo tb/start_latency_probe.sv; \
 	   python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))'; } > $@
 
+# A run that fails for a reason listed in signoff/pending under the key
+# bench-probe/RUN is a listed miss, and such a row under which the run
+# passes fails the check, as sign-off treats its own rows.
+PENDING ?= signoff/pending
+PROBE_ONLY ?=
+
 bench-probe: $(BENCH_PROBE)/files.f
 	$(if $(SIM_RUN),,$(error SIM_RUN is not set, tools/tools.mk must give the simulator command))
 	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_PROBE)/runs.txt
-	@failed=0; \
+	@[ -r $(PENDING) ] || { echo "bench-probe: FAIL, no list of open items $(PENDING)"; exit 1; }
+	@failed=0; listed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+test=\([a-z_]*\).*/\1/'); \
+	  if [ -n "$(PROBE_ONLY)" ] && ! echo " $(PROBE_ONLY) " | grep -q " $$name "; then continue; fi; \
 	  $(call SIM_RUN,rxsync_tb,$(BENCH_PROBE)/files.f,$$plusargs +start_probe +period_ns=$(CORE_PERIOD_NS)) \
 	    > $(BENCH_PROBE)/$$name.log 2>&1; \
 	  verdict=$$(grep '^BENCH' $(BENCH_PROBE)/$$name.log | tail -n 1); \
 	  offsets=$$(grep -o 'start word offset checked on [0-9]* streams' $(BENCH_PROBE)/$$name.log); \
 	  latency=$$(grep '^FIGURE start_latency_cycles' $(BENCH_PROBE)/$$name.log); \
 	  echo "bench-probe: $$name: $${verdict:-no verdict}, $${offsets:-no offset checked}, $${latency:-no latency}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  row=$$(awk -v key="bench-probe/$$name" '$$1 == key' $(PENDING)); \
+	  if [ "$$verdict" = "BENCH PASS" ]; then \
+	    if [ -n "$$row" ]; then echo "bench-probe: $$name passes under a row of $(PENDING): remove the row"; failed=$$((failed + 1)); fi; \
+	  elif [ -n "$$row" ]; then \
+	    echo "bench-probe: $$name: listed miss, $$(echo "$$row" | cut -c1-100)"; listed=$$((listed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
 	done < $(BENCH_PROBE)/runs.txt; \
 	if [ $$failed -ne 0 ]; then echo "bench-probe: FAIL, $$failed runs failed"; exit 1; fi; \
+	if [ $$listed -ne 0 ]; then echo "bench-probe: OPEN, $$listed listed runs failed and every other run passed"; exit 0; fi; \
 	echo "bench-probe: PASS"
+
+# A row for a run that passes must fail the probe
+bench-probe-pending-bad: $(BENCH_PROBE)/files.f
+	@echo "bench-probe/late  a row for a run that passes" > $(BENCH_PROBE)/pending_bad
+	@echo "bench-probe-pending-bad: run late under a row that lists it as a miss"
+	@if $(MAKE) --no-print-directory -f checks.mk bench-probe PENDING=$(BENCH_PROBE)/pending_bad PROBE_ONLY=late \
+	  > $(BENCH_PROBE)/pending_bad.log 2>&1; then \
+	  echo "bench-probe-pending-bad: FAIL, the probe passed a row under which the run passes"; exit 1; fi
+	@grep 'remove the row' $(BENCH_PROBE)/pending_bad.log || \
+	  { echo "bench-probe-pending-bad: FAIL, no message on the row"; exit 1; }
+	@echo "bench-probe-pending-bad: PASS, the probe failed on the row of a passing run"
 
 # The probe's check must fail when it expects the start word one cycle early
 bench-probe-bad: $(BENCH_PROBE)/files.f

@@ -21,7 +21,7 @@ ci-early: $(LANE)/place.odb $(TOP)/place.odb
 
 # The project's own checks, each also on a bad input
 ci-checks: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad \
-           bench-probe bench-probe-bad lane-check-spares-place check-spares-bad
+           bench-probe bench-probe-bad bench-probe-pending-bad lane-check-spares-place check-spares-bad
 
 ci: tools-check ci-function ci-flow ci-early ci-checks
 	@echo "ci: 4 passed, 0 failed"

@@ -13,11 +13,13 @@ specification and the interface (rxsync specification, all sections;
 rxsync interface, all sections). This document gives what you need to
 place, feed, clock, reset, test and time the macro in the chip.
 
-This document describes release 1.3, which holds the statistics registers
-of release 1.2 in its RTL and spare cells at both levels (rxsync
-specification, Release 1.3: an ECO-ready base). The outline and the pins
-are those of release 1.1 and 1.2. The figures behind the views stand in
-the README (rxsync, Targets).
+This document describes release 1.6, which clocks the core at 1.25 GHz
+(rxsync specification, Release 1.6: a 1.25 GHz speed grade). It holds the
+statistics registers of release 1.2, the spare cells of release 1.3 and
+the clock gates of release 1.5. The outline and the pins are those of
+release 1.1. Release 1.5 stays the 1.1 GHz macro and is rebuilt from its
+own commit (762dcad). The figures behind the views stand in the README
+(rxsync, Targets).
 
 Outline and pins
 ----------------
@@ -214,7 +216,7 @@ Clocks
      - Drives
    * - core
      - ``clk_core``
-     - 0.909 ns (1.1 GHz)
+     - 0.800 ns (1.25 GHz; 0.909 ns up to release 1.5)
      - 10 ns
      - all processing, every SRAM, the registers, the output and sideband
    * - sample
@@ -278,7 +280,7 @@ against that point.
      - 5 ns input and output delay
    * - ``rst_core_n``, ``rst_sample_n``, ``presetn``
      - ``pclk``
-     - 400 ps, and at most 0.9 ns from pin to synchronizer
+     - 400 ps, and at most 0.8 ns from pin to synchronizer
    * - scan ports
      - the clock of the chain
      - 400 ps
@@ -457,7 +459,16 @@ Time the macro in the functional mode and in the shift mode. The SDC files
 are the block's constraints as written from the routed layout, with each
 port budget resolved against the register that marks the clock's mean
 arrival at SS. The source constraints, which compute that register at each
-corner, stay in the repository by level and mode.
+corner, stay in the repository by level and mode. In release 1.6 the
+functional SDC of both levels clocks ``clk_core`` at 0.800 ns and bounds
+every crossing and reset pin to 800 ps, and the Liberty views are
+characterized from the layout routed at that clock.
+
+Inside the macro each lane boundary path between a top flop and a lane
+flop has 770 ps at 0.800 ns. The lane's own constraints give the top 550
+ps of it and keep 220 ps for the lane, from its pin to its first flop or
+from its last flop to its pin. Use ``rxsync_lane.func.sdc`` only to time
+a lane on its own, since the macro's views already contain both sides.
 
 Timing across the hierarchy with the netlists and SPEFs of both levels
 read hold inside a lane a few ps worse than the lane's own timing, which
