@@ -590,3 +590,148 @@ was filed (rxsync specification, Release 1.5: power recovery at 1.1 GHz).
        1.5 (W1), and the rule holds for the top's units.
      - the locked bench's ``registers`` run (REF load) and every packet
        run, each of which loads REF with ENABLE clear before it plays
+
+Release 1.6 change
+------------------
+
+Release 1.6 closes the block of release 1.5 at 1.25 GHz (rxsync
+specification, Release 1.6: a 1.25 GHz speed grade). Rows R1 to R5 are
+findings on release 1.5's record, README, power reports, sign-off excerpts
+and pictures, read against its run 37. Rows X1 to X5 are the failing cases
+worked through the plan of release 1.6, each fixed in the plan before it
+was filed. Rows B1 and B2 were found while release 1.6 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The top's power check counted every lane at 0 mW, with only a note,
+       when the lane's sign-off report was missing (run 33), and the top's
+       breakdown script then failed only on an unrelated sum. A lane run
+       without LVS is not taken either, so a lane measured with the power
+       check alone also counts at 0 mW.
+     - medium
+     - The top's breakdown fails when the top's run counts a lane at 0 mW,
+       names no figure of the lane's own run, misses a lane instance or
+       takes another figure than the lane's report gives. ``make
+       top-power-breakdown-bad`` shows it fail on a copy of a top run with
+       the lanes taken out as the command writes it. The README keeps the
+       command's behaviour listed.
+     - ``make top-power-breakdown`` and ``make top-power-breakdown-bad``
+       in ``make signoff``
+   * - R2
+     - The ring banks' clock gates took the chip enable, logic behind the
+       read-position compares (11 cells after the lane's input flops,
+       +93 ps at the gate after the tree at 0.800 ns in run 38). At a
+       faster clock that path loses the gate's early clock first.
+     - high
+     - Each bank's gate opens from ``bank_open``, a register set one cycle
+       ahead in every cycle that may read the ring and in the bank's own
+       write cycles (bd0b9a8). The chip enable still selects the access.
+     - the gate report (``make lane-path-classes``: +290 to +339 ps,
+       straight from a register, run 39) and the SRAM wrapper's assertion
+       in every bench run
+   * - R3
+     - The sign-off draw's control survivor 96 (the delay-line read one
+       cycle early) was argued on the project's SRAM model holding its
+       read data while its clock is gated. The kit's own behavioural model
+       of the macro also holds its output without a clock edge and drives
+       it unknown on an edge without a chip enable.
+     - medium
+     - The testbench document cites the kit's model by its title and
+       section and says what the argument rests on. The real macro was not
+       checked.
+     - testbench document, Release 1.5 power logic
+   * - R4
+     - The top bench's ``--seed 2`` draw catches 24 of 30, below the bar of
+       26.
+     - medium
+     - It stays listed. Release 1.6 runs both draws again, and the top's
+       draws cannot be judged at 0.800 ns (B1).
+     - testbench document, Mutants of release 1.6
+   * - R5
+     - 415 top repeaters stand outside every spare region (316 in release
+       1.3), and a faster clock adds buffers.
+     - low
+     - Counted again at release 1.6: 523 such repeaters, 18 of them
+       farther than the reach of 17.7 um from a complete cluster, the
+       farthest 85.8 um (run 40). Every judged logic cell lies within the
+       reach (farthest 17.6 um).
+     - ``make top-check-spares`` on release 1.6's layout
+   * - X1
+     - The plan sends the CORDIC, a depth-limited class, to the RTL and
+       lets latencies change, but the interface and the locked bench put
+       the start word exactly 12 cycles after the fine-CFO sum: one added
+       stage fails every stream.
+     - serious
+     - The fine-sum-to-start-word path stays 12 cycles. The CORDIC closes
+       within its eight stages by sizing and Vt (+32.2 ps routed, run 39),
+       and no stage was added anywhere.
+     - the locked bench's start-word check in every run and ``make
+       bench-probe`` (start latency 13, offset checked on every stream)
+   * - X2
+     - One stage inside ``lane_conj_multiply`` moves the autocorrelator's
+       sum past the one-frame life of ``history_term``; two collide the
+       history SRAM's read and write.
+     - high
+     - A stage upstream of a one-frame register delays it and its uses
+       too, and SRAM reads and writes stay off a multiple of three cycles.
+       Release 1.6 adds no stage in the lane, and the cross-correlator's
+       sum stays one stage for the same reason (specification, Path
+       classes and fixes).
+     - the locked lane bench's exact P and R checks
+   * - X3
+     - The spare reach of 20 um came from a 45 ps detour at 0.909 ns, which
+       is 5.7% of 0.800 ns.
+     - medium
+     - The reach is derived again at 40 ps, 17.7 um, and set in both
+       levels' settings.
+     - ``make lane-check-spares top-check-spares`` on release 1.6's
+       layouts (farthest judged cells 15.7 and 17.6 um, run 40)
+   * - X4
+     - The top's idle power must not rise from 23.42 mW, but its clock
+       part alone rises with the clock.
+     - medium
+     - The figure is compared at one clock: release 1.6's top with the
+       core at 0.909 ns against 23.42 mW, and its 0.800 ns figure is
+       recorded beside it.
+     - ``make idle-power-1g1`` and ``make idle-power``
+   * - X5
+     - The plan counted the block's power margin twice: with every lane at
+       its ceiling of 39.0 mW, the top's own power may be 30.4 mW at most.
+     - medium
+     - The top's own share is planned at 30.4 mW at most.
+     - the block's ``power_mw`` goal and ``own_logic_power_mw`` in the
+       record
+   * - B1
+     - The locked top bench's ``registers`` run fails at 0.800 ns on every
+       RTL, release 1.5's included: its write-meets-count trials count
+       core cycles from the ``pclk`` edge that starts a write, 12.5 core
+       periods before the edge at which the design samples the access, so
+       the write lands 12 or 13 cycles later with the ``pclk`` phase, and
+       no trial meets the count (count first at -25 cycles, write first
+       at -24).
+     - high
+     - None in the design, which takes the access at the first ``pclk``
+       edge that shows it. The run stays in, listed in signoff/pending
+       for each check that runs it, and the top is not signed off. A copy
+       of the bench outside the repository with the ``pclk`` window
+       narrowed to 0.05 to 0.35 ns passes the run on release 1.6's RTL.
+     - sign-off ``bench``, ``gatesim`` and ``mutants`` of ``rxsync``, and
+       ``make bench-probe`` (testbench document, Writes that meet a count)
+   * - B2
+     - Opening a ring bank in every cycle that may read clocks each bank
+       in about 35% of the cycles on the workload run, against 9% in
+       release 1.5, which costs 2.55 mW a lane.
+     - low
+     - Accepted: the lane draws 37.68 mW against its goal of 39.0 mW (run
+       40). Opening only the bank of the read position, which a register
+       holds one cycle ahead, would save most of it, at one more gate on
+       the lane's ``ctrl_*`` inputs.
+     - ``make lane-power-breakdown`` (SRAM activity)
