@@ -154,8 +154,8 @@ the 2.5% allowed on each rail, each lane keeps 0.5%, measured from the
 points where the top's M8 straps cross its M5 straps, and the top keeps
 2.0%, measured from the M9 feed points to the lanes' M5 pins and the band's
 rails. The 2.5% starts at the M9 feed points, so the chip's own grid above
-them needs a budget of its own. Release 1.5 meets both shares: at sign-off in run 37
-the lane drops 0.35% on VDD and 0.39% on VSS, the top 0.69% and 0.64%.
+them needs a budget of its own. Release 1.6 meets both shares: at sign-off in run 40
+the lane drops 0.35% on VDD and 0.39% on VSS, the top 0.69% and 0.69%.
 
 The drop rests on the sign-off power of each lane and on the
 specification's SRAM estimates: 4 mW for each 256x32 and 256x64 SRAM and
@@ -165,7 +165,7 @@ Power at TT
 ~~~~~~~~~~~
 
 Sign-off's power check at TT on each level's bench run ``workload``, at
-1.1 GHz (run 37, release 1.5; runs/release_1.5.rst):
+1.25 GHz (run 40, release 1.6; runs/release_1.6.rst):
 
 .. list-table::
    :header-rows: 1
@@ -174,25 +174,26 @@ Sign-off's power check at TT on each level's bench run ``workload``, at
      - Power
      - Of which
    * - ``rxsync_lane``
-     - 34.63 mW
-     - SRAMs 25.05 mW (20.0 fixed estimates, the rest what the SRAM
+     - 37.68 mW
+     - SRAMs 27.66 mW (20.0 fixed estimates, the rest what the SRAM
        Liberty charges on the gated clock edges and leakage), flops
-       4.01, logic 4.21, clock tree and gates 1.36; leakage
-       0.71
+       4.19, logic 4.38, clock tree and gates 1.45; leakage
+       0.72
    * - ``rxsync``, the block
-     - 162.80 mW
-     - four lanes at 34.63 mW each, the top's own 24.27 mW: SRAMs
-       18.72 (18.0 fixed), flops 2.01, logic 1.12, clock tree
-       and gates 2.42
+     - 174.93 mW
+     - four lanes at 37.68 mW each, the top's own 24.21 mW: SRAMs
+       18.72 (18.0 fixed), flops 2.10, logic 1.05, clock tree
+       and gates 2.34
 
 The lane's figure comes from the lane bench, whose read start, angle and
 configuration inputs change at random; in the chip they hold steady, so
 a lane there draws a little less. The top's own power while it listens
-to noise is 23.42 mW. The SRAM figures rest on the SRAM Liberty, which
+to noise is 23.41 mW at 1.25 GHz and 23.14 mW with the core at 1.1 GHz. The SRAM figures rest on the SRAM Liberty, which
 charges every clock edge in full; a real SRAM draws less while disabled.
 
 Every SRAM's clock passes its own clock gate, open only in the cycles of
-an access, and many register groups are clocked through gates (rxsync
+an access (the ring's three banks in every cycle that may read the ring),
+and many register groups are clocked through gates (rxsync
 specification, Release 1.5: power recovery at 1.1 GHz). The hand-off
 netlists hold the kit's ICG cells behind the ``clock_gate`` wrapper: 64 in
 a lane (``*.u_gate.u_icg`` for the five SRAMs, ``*.u_partial_gate.u_icg``
