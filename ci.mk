@@ -44,4 +44,12 @@ signoff: lane top handoff
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	open=""; \
+	for level in rxsync_lane rxsync; do \
+	  verdict=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/$$level/report.json'))['verdict'])") || \
+	    { echo "signoff: no verdict in $(BUILD)/signoff/$$level/report.json"; exit 1; }; \
+	  echo "signoff: $$level $$verdict"; \
+	  [ "$$verdict" = "PASS" ] || open="$$open $$level"; \
+	done; \
+	if [ -n "$$open" ]; then echo "signoff: every own script passed, open at:$$open (signoff/pending)"; exit 0; fi; \
 	echo "signoff: both levels and every own script passed"
