@@ -596,3 +596,30 @@ The record of each run is in the file named in the last column.
      - 25,178 / 27,712
      - 3,731 / 3,806
      - release_1.6.rst
+   * - 40
+     - bd0b9a8 (run 39's layouts)
+     - lane and top
+     - whole sign-off of both levels, every project check, power breakdowns
+       and idle power at both clocks
+     - +29.3 / +35.3
+     - 0
+     - +9.2 / +6.9
+     - 0
+     - 0
+     - 25,178 / 27,712
+     - 3,731 / 3,806
+     - release_1.6.rst
+   * - 41
+     - 2d08a40
+     - lane and top, release 1.6
+     - ``make signoff`` from a clean checkout, in one piece (lane SIGNOFF
+       PASS, top SIGNOFF OPEN on the locked bench's ``registers`` run),
+       then ``--release`` on both
+     - +29.3 / +35.3
+     - 0
+     - +9.2 / +6.9
+     - 0
+     - 0
+     - 25,178 / 27,712
+     - 3,731 / 3,806
+     - release_1.6.rst
