@@ -229,7 +229,7 @@ $(TOP)/scan.key: $(TOP)/power.odb flow/scan_swap.tcl flow/rxsync.tcl $(LAYOUT_CO
 $(TOP)/scan.odb: $(TOP)/scan.key
 	$(TOP_ENV) $(call layout,scan,scan_swap.tcl)
 
-$(TOP)/global_place.key: $(TOP)/scan.odb flow/global_place.tcl flow/rxsync.tcl \
+$(TOP)/global_place.key: $(TOP)/scan.odb flow/global_place.tcl flow/boundary_regions.tcl flow/boundary_trace.tcl flow/rxsync.tcl \
                          constraints/rxsync.func.sdc $(LAYOUT_COMMON) tools/tools.mk FORCE
 	$(key)
 $(TOP)/global_place.odb: $(TOP)/global_place.key

@@ -599,7 +599,7 @@ specification, Release 1.6: a 1.25 GHz speed grade). Rows R1 to R5 are
 findings on release 1.5's record, README, power reports, sign-off excerpts
 and pictures, read against its run 37. Rows X1 to X5 are the failing cases
 worked through the plan of release 1.6, each fixed in the plan before it
-was filed. Rows B1 and B2 were found while release 1.6 was built.
+was filed. Rows B1 to B4 were found while release 1.6 was built.
 
 .. list-table::
    :header-rows: 1
@@ -735,3 +735,29 @@ was filed. Rows B1 and B2 were found while release 1.6 was built.
        holds one cycle ahead, would save most of it, at one more gate on
        the lane's ``ctrl_*`` inputs.
      - ``make lane-power-breakdown`` (SRAM activity)
+   * - B3
+     - Timing-driven placement put the top's capture registers of lanes 0
+       and 3 up to 224 um from their lane's pins, next to the combiner,
+       and the demodulator's port registers about 100 um from their pins
+       at the north end of the centre channel (run 41), although the plan
+       puts them at the lane's edge and at the pins.
+     - medium
+     - The global placement stage holds them in regions over their pins
+       (``flow/boundary_regions.tcl``): the capture registers in a band
+       along each lane's north edge, the port registers in the rows
+       between the south edge and lanes 1 and 2, each run of 24 pins with
+       its own box. Every such register lies within 20 um of its pin.
+     - ``make -f checks.mk top-check-floorplan`` (item ``boundary
+       registers``) and ``top-check-floorplan-bad``, which moves a
+       capture register of lane 3 and the ``out_valid`` register away
+   * - B4
+     - The specification said that each clock gate's enable is a register
+       or a register ORed with the reset, with two exceptions. The gate
+       report counts 19 of 64 such gates in the lane and 58 of 318 at the
+       top; the others take logic up to 18 cells deep.
+     - low
+     - The specification now gives the report's counts (Clock gate
+       enables). Every enable meets the gate's setup with over 130 ps to
+       spare, and the enables are left as they are.
+     - ``make -f checks.mk lane-path-classes top-path-classes
+       CLASS_STAGE=final`` (gate report)

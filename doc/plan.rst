@@ -1099,6 +1099,21 @@ row between its north pins and its logic. Release 1.5's routed lane at
 (run 38). The lane's sign-off configuration holds the 550 ps as the port
 budget of every core and sample port but ``rx_*``.
 
+The top's capture registers stand at the lane's edge, so that a lane
+boundary path is a short wire from the lane's pin into a register and the
+long routes to the combiner run from register to register. Timing-driven
+placement alone had put the capture registers of lanes 0 and 3 up to 224
+um from their pins, next to the combiner (release 1.6's first layout).
+The global placement stage now holds them in regions
+(``flow/boundary_regions.tcl``): the lane's output pins are taken west to
+east in runs of 24, and each run's registers stand in a band 5.4 um high
+along the lane's north edge, over their run of pins, give or take 4 um.
+Every capture register must lie within 20 um of its pin, along x plus
+along y: a run of 24 pins spans about 9.4 um, so the box reaches about 13
+um along the edge and 6.4 um across it. The floorplan check measures each
+register's distance from its pin (``make -f checks.mk
+top-check-floorplan``, item ``boundary registers``).
+
 Demodulator ports
 ~~~~~~~~~~~~~~~~~
 
@@ -1112,28 +1127,47 @@ still being registered, so the valid/ready rules of the interface hold
 without a combinational path from a ready to the FIFO. With 400 ps outside
 and 30 ps of uncertainty, each of these paths has 370 ps inside the top.
 
+These registers stand at the pins. The pins lie on the south edge under
+lanes 1 and 2, and the registers in the rows between that edge and the
+lanes (about 3 um), in runs of 24 pins as at the lane edges, within the
+same 20 um of their pins. Timing-driven placement alone had put them at
+the north end of the channel between lanes 1 and 2, about 100 um from the
+pins. The long route from the output FIFO down the channel now runs into
+these registers, within a core period.
+
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
 
 A gate's clock pin lies upstream of the flops that it feeds, so its
-enable must settle before a clock edge that arrives early. Each enable is
-a register, or an OR of registers with the reset, with two exceptions in
-release 1.5 that release 1.6 removes for the ring. The ring's three banks
-took their chip enable, 11 cells behind the lane's input flops and the
-read-position compares. In release 1.6 each bank's gate opens from
+enable must settle before a clock edge that arrives early. In release 1.5
+the ring's three banks took their chip enable, 11 cells behind the lane's
+input flops and the read-position compares. In release 1.6 each bank's gate opens from
 ``bank_open``, a register set one cycle ahead in every cycle in which a
 read-out or fine-CFO step may read the ring, and in the bank's own write
 cycles. The chip enable still selects the access, and the wrapper's
 assertion checks in every bench run that the macro is clocked at every
 access. A bank is now clocked in every cycle that may read, not only in
-its own reads, which costs about 1 mW a lane against the release 1.5
-power intent.
+its own reads: about 35% of the cycles of the lane bench's workload run
+against 9%, which costs 2.55 mW a lane (run 40; about 1 mW was
+expected).
 
-The gates that synthesis infers for registers with an enable take that
-enable as the RTL writes it, and so do the top's output FIFO banks and
-metric history, whose enables are the store, fetch, write and read
-decisions. Their enables meet the gate's setup with over 100 ps to spare
-after the tree, and they are left as they are.
+The other gates take their enable as the RTL writes it. The gate report
+of the path class script counts them (``make -f checks.mk
+lane-path-classes top-path-classes CLASS_STAGE=final``; a register ORed
+with the reset counts as straight). In the lane, 19 of 64 gates take
+their enable straight from a register (15 of the 43 ``clock_gate``
+wrappers and 4 of the 21 gates that synthesis infers); the others take
+logic up to four cells deep, the sample FIFO's 16 entry gates on
+``clk_sample`` among them, and the closest is the ring's sum gate,
++169.4 ps (run 41). At the top, 58 of 318 take a register straight (23 of
+31 wrappers, 35 of 287 inferred gates); the closest is the output FIFO's
+bank 1, seven cells deep (+132.0 ps), and the deepest are the combiner's
+metric registers, 18 cells (+143.0 ps). They are left as they are, with
+over 130 ps to spare at every gate: an enable from a register one cycle
+ahead would need a second copy of each enable's logic a cycle earlier,
+and the peak tracker's compare, whose result enables its capture
+registers, must stay within the cycle of the sample that carries the
+peak.
 
 Spare reach
 ~~~~~~~~~~~

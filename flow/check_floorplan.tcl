@@ -49,6 +49,7 @@ set targets {
         chains_per_clock {clk_core 14 clk_sample 4 pclk 1}
         guest_flops 11
         reset_pins {rst_core_n rst_sample_n presetn}
+        boundary_reach 20.0
         under_lanes {rx0 u_lane0 rx1 u_lane1 rx2 u_lane2 rx3 u_lane3}
         south {
             rx0_valid rx0_data
@@ -627,6 +628,48 @@ if {[dict exists $target under_lanes]} {
         result "lane pins" [expr {![llength $astray]}] \
             "[expr {2 * $lane_chains}] chain pins over $name, [llength $astray] off the lane's own pins[first_few $astray]"
     }
+}
+
+# Check the boundary registers
+#
+# Each lane's capture registers stand near the lane's output pins, and the
+# demodulator's port registers near their pins (rxsync specification,
+# Release 1.6: a 1.25 GHz speed grade). The distance is from the pin to the
+# register's centre, along x plus along y.
+if {[dict exists $target boundary_reach]} {
+    source $flow_dir/boundary_trace.tcl
+    set reach [dict get $target boundary_reach]
+    proc boundary_farthest {pins reach} {
+        set worst 0.0
+        set worst_text "none"
+        set beyond {}
+        set count 0
+        foreach pin $pins {
+            lassign $pin x y name registers
+            foreach register $registers {
+                incr count
+                set box [$register getBBox]
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $::units - $x) \
+                                  + abs(([$box yMin] + [$box yMax]) / 2.0 / $::units - $y)}]
+                if {$distance > $worst} {
+                    set worst $distance
+                    set worst_text [format "%s at %.1f um from %s" [$register getName] $distance $name]
+                }
+                if {$distance > $reach} { lappend beyond [format "%s %.1f um from %s" [$register getName] $distance $name] }
+            }
+        }
+        return [list $count $worst_text $beyond]
+    }
+    foreach lane [boundary_lanes $block] {
+        lassign [boundary_farthest [boundary_lane_pins $lane $units] $reach] count worst beyond
+        result "boundary registers" [expr {$count && ![llength $beyond]}] \
+            [format "%d capture registers of %s, farthest %s, %d beyond %.1f um%s" \
+                 $count [$lane getName] $worst [llength $beyond] $reach [first_few $beyond]]
+    }
+    lassign [boundary_farthest [boundary_port_pins $block $units] $reach] count worst beyond
+    result "boundary registers" [expr {$count && ![llength $beyond]}] \
+        [format "%d demodulator port registers, farthest %s, %d beyond %.1f um%s" \
+             $count $worst [llength $beyond] $reach [first_few $beyond]]
 }
 
 # Check the routing layers

@@ -16,6 +16,11 @@ foreach control $constant_controls {
     if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 1 }
 }
 
+# Hold the top's boundary registers at its boundaries
+if {[info exists boundary_registers] && $boundary_registers} {
+    source [file join [file dirname [info script]] boundary_regions.tcl]
+}
+
 # Spread the cells around the fixed SRAMs, timing-driven
 #
 # FLOW_SEED draws another placement of the same netlist. The layer RC fit
