@@ -853,6 +853,26 @@ for your block's own speed grade.
 6. Measure power, IR drop, flat timing and the stage margins again, since
    the clock raises the dynamic power, and judge any figure that was fixed
    at the old clock (the top's idle power) at the old clock too.
+7. Put the boundary registers where the budgets assume them, and measure
+   what it costs. Timing-driven placement places a register for its worst
+   path, not at its port: rxsync's top had capture registers up to 269.1
+   um from their lane pins and its demodulator registers up to 148.2 um
+   from their pins, though every path met (run 41). The top's global
+   placement can hold them in regions over their pins
+   (``flow/boundary_regions.tcl``, with ``boundary_registers``,
+   ``capture_band_height``, ``capture_margin``, ``capture_run`` and
+   ``port_run`` in ``flow/rxsync.tcl``); the floorplan check then holds
+   each within 20 um of its pin, and reports the distances unjudged while
+   the regions are off. Give each run of pins its own box, and let
+   neighbouring boxes meet half way: with overlapping boxes the legalizer
+   gave the shared sites to one region and stopped 349 sites short
+   (DPL-0036). Moving registers moves the logic behind them, so check the
+   spare reach again (rxsync's west grid and its clusters under lanes 1
+   and 2 needed a column more each). Measure idle power too: on rxsync the
+   clock tree put 91 to 105 buffers above its leaves instead of 51, and
+   the top's idle power rose above its bound in every form tried (runs 42
+   to 45), so the regions are off there (rxsync specification, Boundary
+   registers and idle power).
 
 For rxsync the unchanged RTL met 0.800 ns after the tree at both levels
 (run 38): the lane at +22.6 ps with 27.1% SLVT, the top at +23.1 ps. Two

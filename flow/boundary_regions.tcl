@@ -4,11 +4,12 @@
 # speed grade): the top captures each lane's outputs in registers near that
 # lane's edge, and the demodulator ports are driven from registers at the
 # pins, with the readies going into registers there. Timing-driven
-# placement alone put the capture registers of lanes 0 and 3 up to 224 um
-# from their lane's pins, next to the combiner, and the demodulator
-# registers at the north end of the centre channel, about 100 um from the
-# pins (run 41). The floorplan check holds each within 20 um of its pin
-# (boundary_reach in flow/check_floorplan.tcl). Sourced
+# placement alone put capture registers up to 269.1 um from their lane's
+# pins, and the demodulator registers at the north end of the centre
+# channel, up to 148.2 um from the pins (run 41). With the regions on (boundary_registers), the floorplan
+# check holds each within 20 um of its pin (boundary_reach in
+# flow/check_floorplan.tcl). rxsync keeps them off, since every form tried
+# raised the top's idle power above its bound (runs 42 to 45). Sourced
 # by the global placement stage before it places; the regions stay in the
 # database, so that every later placement keeps the registers in them.
 
@@ -38,11 +39,11 @@ proc boundary_region {name boxes instances} {
 # over that run, give or take the margin, between the heights low and
 # high. Neighbouring runs' boxes meet half way, since the legalizer gives a
 # site to one region only.
-proc boundary_runs {prefix pins low high} {
+proc boundary_runs {prefix pins size low high} {
     set pins [lsort -real -index 0 $pins]
     set runs {}
-    for {set first 0} {$first < [llength $pins]} {incr first $::capture_run} {
-        lappend runs [lrange $pins $first [expr {$first + $::capture_run - 1}]]
+    for {set first 0} {$first < [llength $pins]} {incr first $size} {
+        lappend runs [lrange $pins $first [expr {$first + $size - 1}]]
     }
     set taken [dict create]
     for {set index 0} {$index < [llength $runs]} {incr index} {
@@ -77,12 +78,12 @@ foreach inst [boundary_lanes $block] {
     lappend lane_boxes [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
                              [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
     set band_low [expr {[$box yMax] / double($units) + $lane_halo}]
-    boundary_runs [$inst getName]_capture [boundary_lane_pins $inst $units] \
+    boundary_runs [$inst getName]_capture [boundary_lane_pins $inst $units] $capture_run \
         $band_low [expr {$band_low + $capture_band_height}]
 }
 
 # The demodulator's registers, in runs over their pins, in the rows between
 # the south edge and lanes 1 and 2
 set core [$block getCoreArea]
-boundary_runs demodulator [boundary_port_pins $block $units] \
+boundary_runs demodulator [boundary_port_pins $block $units] $port_run \
     [expr {[$core yMin] / double($units)}] [lindex $lane_boxes 1 1]

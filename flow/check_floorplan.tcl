@@ -632,10 +632,14 @@ if {[dict exists $target under_lanes]} {
 
 # Check the boundary registers
 #
-# Each lane's capture registers stand near the lane's output pins, and the
-# demodulator's port registers near their pins (rxsync specification,
-# Release 1.6: a 1.25 GHz speed grade). The distance is from the pin to the
-# register's centre, along x plus along y.
+# With the level's regions on (boundary_registers), each lane's capture
+# registers must stand near the lane's output pins and the demodulator's
+# port registers near their pins (rxsync specification, Release 1.6: a
+# 1.25 GHz speed grade). The distance is from the pin to the register's
+# centre, along x plus along y. With the regions off the distances are
+# reported and not judged. The judged form failed on the broken layout of
+# run 42, with a capture register of lane 3 and the out_valid register
+# moved to the middle of the band.
 if {[dict exists $target boundary_reach]} {
     source $flow_dir/boundary_trace.tcl
     set reach [dict get $target boundary_reach]
@@ -660,14 +664,22 @@ if {[dict exists $target boundary_reach]} {
         }
         return [list $count $worst_text $beyond]
     }
+    set judged [expr {[info exists boundary_registers] && $boundary_registers}]
+    proc boundary_result {judged passed text} {
+        if {$judged} {
+            result "boundary registers" $passed $text
+        } else {
+            puts "check: ----  boundary registers: $text; not judged, the regions are off (boundary_registers 0)"
+        }
+    }
     foreach lane [boundary_lanes $block] {
         lassign [boundary_farthest [boundary_lane_pins $lane $units] $reach] count worst beyond
-        result "boundary registers" [expr {$count && ![llength $beyond]}] \
+        boundary_result $judged [expr {$count && ![llength $beyond]}] \
             [format "%d capture registers of %s, farthest %s, %d beyond %.1f um%s" \
                  $count [$lane getName] $worst [llength $beyond] $reach [first_few $beyond]]
     }
     lassign [boundary_farthest [boundary_port_pins $block $units] $reach] count worst beyond
-    result "boundary registers" [expr {$count && ![llength $beyond]}] \
+    boundary_result $judged [expr {$count && ![llength $beyond]}] \
         [format "%d demodulator port registers, farthest %s, %d beyond %.1f um%s" \
              $count $worst [llength $beyond] $reach [first_few $beyond]]
 }

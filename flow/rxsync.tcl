@@ -57,32 +57,35 @@ set place_density 0.60
 # Boundary registers in regions (flow/boundary_regions.tcl), in um: each
 # lane's capture registers in a band this high along the lane's north
 # edge, and the demodulator's registers in the rows between the south edge
-# and the lanes, in runs of capture_run pins, each run's over its pins
-# give or take the margin
-set boundary_registers 1
+# and the lanes, in runs of capture_run and port_run pins, each run's over
+# its pins give or take the margin. Off: with the regions on, the top's
+# own idle power at 0.909 ns came out at 23.449 mW against the 23.42 mW
+# that it must not exceed, since the clock tree put 91 to 105 buffers
+# above its leaves against 51 (runs 42 to 45; rxsync specification,
+# Release 1.6: a 1.25 GHz speed grade).
+set boundary_registers 0
 set capture_band_height 5.4
 set capture_margin 4.0
 set capture_run 24
+set port_run 24
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Spare clusters
-# Over the placed logic: a row along the lanes' capture registers at the
-# foot of the band, grids west and east of the SRAMs and below the history
-# SRAM, a column in the channel between lanes 1 and 2 (the output bus's
-# repeaters) and clusters at the port registers under the lanes (west to
-# east), the demodulator's under lanes 1 and 2 among them. Each entry gives
-# name, columns, rows and the box in um. The west grid reaches 145 um and
-# foot1 242 um since the boundary registers stand in their regions: the
-# placed logic west of the SRAMs then spread to 150 um, and the
-# demodulator's registers lie between 190 and 290 um.
+# Over the placed logic: a row along the port registers at the foot of the
+# band, grids west and east of the SRAMs and below the history SRAM, a
+# column in the channel between lanes 1 and 2 (the output path's registers)
+# and clusters at the port registers under the lanes (west to east). Each
+# entry gives name, columns, rows and the box in um. With the boundary
+# registers in their regions (above), the west grid needed three columns
+# from 145 um and foot1 three clusters to 242 um.
 set spare_regions {
     {strip 14 1 {1.08 117.4 477.792 122.0}}
-    {west 3 3 {145.0 125.0 200.0 205.2}}
+    {west 2 3 {160.0 125.0 200.0 205.2}}
     {below 1 2 {196.0 121.0 218.0 162.0}}
     {east 4 3 {258.0 125.0 350.0 205.2}}
     {channel 1 4 {233.496 4.05 245.376 116.37}}
     {foot0 1 1 {47.0 1.08 70.0 4.05}}
-    {foot1 3 1 {167.0 1.08 242.0 4.05}}
+    {foot1 2 1 {167.0 1.08 225.0 4.05}}
     {foot2 2 1 {242.0 1.08 312.0 4.05}}
     {foot3 1 1 {408.0 1.08 432.0 4.05}}
 }

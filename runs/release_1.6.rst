@@ -9,7 +9,10 @@ every power, IR, layer RC, stage-margin, floorplan, scan and spare target
 holds. The lane is signed off. The top is not: the locked top bench's
 ``registers`` run fails at 0.800 ns on every RTL, release 1.5's included,
 and stays listed in signoff/pending for each check that runs it. The
-commits after 2d08a40 change records and documents only.
+commits after 2d08a40 change records, documents and the project's
+checks, and add regions for the top's boundary registers to the flow,
+switched off (Boundary registers after run 41, below); the flow still
+builds run 41's layouts of both levels byte for byte.
 
 How it was run
 --------------
@@ -369,6 +372,74 @@ The release bars take no open item, so the top fails on the four checks
 that signoff/pending lists for the ``registers`` run; every other check
 passes as in the plain run.
 
+Boundary registers after run 41
+-------------------------------
+
+The plan puts the top's capture registers at each lane's edge and the
+demodulator's port registers at the pins. In run 41 timing-driven
+placement put them up to 269.1 um (lane 3), 150.9 um (lane 0), 148.3 um
+(lane 2) and 30.1 um (lane 1) from their lane's pins, and up to 148.2 um
+from the demodulator pins, at the north end of the channel between lanes
+1 and 2 (``make -f checks.mk top-check-floorplan``, lines ``boundary
+registers``, not judged). Every boundary path meets its budget there. Four
+forms of regions over the pins (``flow/boundary_regions.tcl``) were taken
+through the top's flow from global placement, on the main build's
+synthesis and floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Regions
+     - Distance from the pins
+     - Setup / hold
+     - Idle power at 0.909 ns
+   * - 41
+     - none
+     - up to 269.1 um
+     - +35.3 / +6.9 ps (sign-off)
+     - 23.14 mW
+   * - 42
+     - each run of 24 lane pins and of 24 demodulator pins
+     - within 16.1 um (lanes), 15.5 um (ports)
+     - +39.0 / +6.5 ps (sign-off)
+     - 23.449 mW
+   * - 43
+     - as run 42, clock tree slew bound 55 ps instead of 45
+     -
+     - +22.2 / +7.4 ps (sign-off)
+     - 23.387 mW
+   * - 44
+     - one band a lane, the ports as run 42
+     - lanes up to 77.1 um
+     - +30.9 / +10.1 ps (flow)
+     - 23.713 mW
+   * - 45
+     - the ports alone, as run 42
+     - 
+     - +19.3 / +5.2 ps (flow)
+     - 23.486 mW
+
+Run 42 met every other target. The top's whole sign-off ended as run
+41's, open on the ``registers`` run, and failed the record check alone,
+which compares with run 41's figures (block 175.36 mW, own 24.64 mW,
+cells 28,178); ``top-check-floorplan``,
+``top-check-targets`` (SLVT 23.2%, stage margin 16.8 ps),
+``top-check-spares`` (with the west grid and foot1 one column wider),
+``top-scan-shift``, ``top-check-rc`` (M4 7.4%), ``check-flat`` (FF hold
++6.5 ps) and ``top-check-ir`` passed. Run 43 failed sign-off's clock slew
+at TT (63.6 ps at ``sb_data[10]``'s register, 7 pins over the limit of
+60) and the electrical check (a ``scan_en`` buffer's input at 0.328 ns,
+limit 0.32). Each form raised the top's own idle power
+above the 23.42 mW that it must not exceed, through the clock tree: 91
+to 105 buffers above the leaves against 51 in run 41, and 1.99 to 2.33
+mW of tree power in the idle run against 1.73 mW. Run 41's margin, 0.28
+mW, is smaller than that spread, so the regions stay off
+(``boundary_registers 0`` in ``flow/rxsync.tcl``) and release 1.6 keeps
+run 41's layouts. The same check with the regions on failed, as it must,
+on a copy of run 42's placed layout with a capture register of lane 3
+and the ``out_valid`` register moved to the middle of the band.
+
 What failed or went unchecked
 -----------------------------
 
@@ -381,7 +452,13 @@ What failed or went unchecked
   ``--seed 2`` miss of release 1.5 (24 of 30) could not be measured again.
 - The ring banks' chip enable and address, and the top's SRAM inputs,
   are still decided in the access cycle. Only the ring banks' clock gates
-  take a register.
+  take a register; 19 of 64 gate enables in the lane and 58 of 318 at the
+  top come straight from a register (rxsync specification, Clock gate
+  enables).
+- The top's boundary registers are not at the lane edges and the
+  demodulator pins (up to 269.1 um and 148.2 um away): every form of
+  regions tried raised the top's idle power above its bound (Boundary
+  registers after run 41).
 - The ring's clock gating now costs 2.55 mW a lane against release 1.5's
   power intent.
 - Flat hold at FF fell from +9.6 to +4.5 ps, and the top's M7 capacitance

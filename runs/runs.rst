@@ -623,3 +623,54 @@ The record of each run is in the file named in the last column.
      - 25,178 / 27,712
      - 3,731 / 3,806
      - release_1.6.rst
+   * - 42
+     - 8b03d98
+     - top, boundary registers in regions over their pins
+     - routed, timing ECO; whole sign-off of the top (record fails on the
+       new layout's figures, open as run 41), the project's top checks,
+       idle power at 0.909 ns 23.449 mW (above 23.42)
+     - — / +39.0
+     - 0
+     - — / +6.5
+     - 0
+     - 0
+     - — / 28,178
+     - — / 3,864
+     - release_1.6.rst
+   * - 43
+     - 8b03d98 with ``clock_max_slew`` 55 (not committed)
+     - top
+     - routed; sign-off's slack, electrical and clocks checks (clock slew
+       at TT 63.6 ps on 7 pins, above 60), idle power 23.387 mW
+     - — / +22.2
+     - 0
+     - — / +7.4
+     - 0
+     -
+     - — / 28,445
+     -
+     - release_1.6.rst
+   * - 44
+     - 8b03d98 with one region a lane (not committed)
+     - top
+     - routed (flow figures), idle power 23.713 mW
+     - — / +30.9
+     - 0
+     - — / +10.1
+     - 0
+     -
+     - — / 28,134
+     -
+     - release_1.6.rst
+   * - 45
+     - 8b03d98 with the demodulator's regions alone (not committed)
+     - top
+     - routed (flow figures), idle power 23.486 mW
+     - — / +19.3
+     - 0
+     - — / +5.2
+     - 0
+     -
+     - — / 28,813
+     -
+     - release_1.6.rst
