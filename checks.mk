@@ -57,8 +57,9 @@ top-check-floorplan: $(TOP_DIR)/place.odb flow/check_floorplan.tcl flow/boundary
 	$(TOP_CHECK_ENV) CHECK_LAYOUT=$(TOP_DIR)/place.def CHECK_STITCHED=1 \
 	  $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(CHECKS)/rxsync/floorplan.log
 
-# The same check on the top with a lane flipped and an output pin on the
-# east edge must fail, and on both faults
+# The same check on the top with a lane flipped, an output pin on the east
+# edge and two boundary registers far from their pins must fail, and on
+# each fault
 TOP_FLOORPLAN_BAD = $(CHECKS)/top_floorplan_bad
 
 top-check-floorplan-bad: $(TOP_DIR)/place.odb tests/faults/break_top_floorplan.awk flow/check_floorplan.tcl flow/boundary_trace.tcl \
@@ -75,7 +76,11 @@ top-check-floorplan-bad: $(TOP_DIR)/place.odb tests/faults/break_top_floorplan.a
 	  { echo "top-check-floorplan-bad: FAIL, no miss for the flipped lane"; exit 1; }
 	@grep -q 'MISS  pin side: .*out_data\[7\] on east edge' $(TOP_FLOORPLAN_BAD)/check.log || \
 	  { echo "top-check-floorplan-bad: FAIL, no miss for the pin on the east edge"; exit 1; }
-	@echo "top-check-floorplan-bad: PASS, the check failed on the flipped lane and the pin on the east edge"
+	@grep -q 'MISS  boundary registers: .* of u_lane3, .*gather_r\\\[82' $(TOP_FLOORPLAN_BAD)/check.log || \
+	  { echo "top-check-floorplan-bad: FAIL, no miss for the capture register of lane 3"; exit 1; }
+	@grep -q 'MISS  boundary registers: .* demodulator port registers, .*out_valid' $(TOP_FLOORPLAN_BAD)/check.log || \
+	  { echo "top-check-floorplan-bad: FAIL, no miss for the out_valid register"; exit 1; }
+	@echo "top-check-floorplan-bad: PASS, the check failed on the flipped lane, the pin on the east edge and both boundary registers"
 
 # Four-state simulation after reset
 #

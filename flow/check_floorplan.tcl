@@ -637,9 +637,7 @@ if {[dict exists $target under_lanes]} {
 # port registers near their pins (rxsync specification, Release 1.6: a
 # 1.25 GHz speed grade). The distance is from the pin to the register's
 # centre, along x plus along y. With the regions off the distances are
-# reported and not judged. The judged form failed on the broken layout of
-# run 42, with a capture register of lane 3 and the out_valid register
-# moved to the middle of the band.
+# reported and not judged.
 if {[dict exists $target boundary_reach]} {
     source $flow_dir/boundary_trace.tcl
     set reach [dict get $target boundary_reach]

@@ -58,12 +58,10 @@ set place_density 0.60
 # lane's capture registers in a band this high along the lane's north
 # edge, and the demodulator's registers in the rows between the south edge
 # and the lanes, in runs of capture_run and port_run pins, each run's over
-# its pins give or take the margin. Off: with the regions on, the top's
-# own idle power at 0.909 ns came out at 23.449 mW against the 23.42 mW
-# that it must not exceed, since the clock tree put 91 to 105 buffers
-# above its leaves against 51 (runs 42 to 45; rxsync specification,
-# Release 1.6: a 1.25 GHz speed grade).
-set boundary_registers 0
+# its pins give or take the margin (rxsync specification, Boundary
+# registers and idle power). The clock tree's skew bound below goes with
+# them.
+set boundary_registers 1
 set capture_band_height 5.4
 set capture_margin 4.0
 set capture_run 24
@@ -71,21 +69,23 @@ set port_run 24
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Spare clusters
-# Over the placed logic: a row along the port registers at the foot of the
-# band, grids west and east of the SRAMs and below the history SRAM, a
-# column in the channel between lanes 1 and 2 (the output path's registers)
-# and clusters at the port registers under the lanes (west to east). Each
-# entry gives name, columns, rows and the box in um. With the boundary
-# registers in their regions (above), the west grid needed three columns
-# from 145 um and foot1 three clusters to 242 um.
+# Over the placed logic: a row along the lanes' capture registers at the
+# foot of the band, grids west and east of the SRAMs and below the history
+# SRAM, a column in the channel between lanes 1 and 2 (the output bus's
+# repeaters) and clusters at the port registers under the lanes (west to
+# east), the demodulator's under lanes 1 and 2 among them. Each entry gives
+# name, columns, rows and the box in um. With the boundary registers in
+# their regions the logic west of the SRAMs spreads to 150 um, so the west
+# grid starts at 145 um, and foot1 reaches 242 um over the demodulator's
+# registers.
 set spare_regions {
     {strip 14 1 {1.08 117.4 477.792 122.0}}
-    {west 2 3 {160.0 125.0 200.0 205.2}}
+    {west 3 3 {145.0 125.0 200.0 205.2}}
     {below 1 2 {196.0 121.0 218.0 162.0}}
     {east 4 3 {258.0 125.0 350.0 205.2}}
     {channel 1 4 {233.496 4.05 245.376 116.37}}
     {foot0 1 1 {47.0 1.08 70.0 4.05}}
-    {foot1 2 1 {167.0 1.08 225.0 4.05}}
+    {foot1 3 1 {167.0 1.08 242.0 4.05}}
     {foot2 2 1 {242.0 1.08 312.0 4.05}}
     {foot3 1 1 {408.0 1.08 432.0 4.05}}
 }
@@ -120,8 +120,13 @@ set control_repeater_distance 100
 
 # Clock tree and repair, in ps
 # The tree builder balances the top's flops against each lane's internal
-# latency, which the lane's timing views give at its clock pins.
-set clock_max_skew 30
+# latency, which the lane's timing views give at its clock pins. It keeps
+# about 52 ps back for what legalizing and routing may add, so a bound of
+# 30 ps had it balance with 91 to 105 buffers above the leaves once the
+# boundary registers stood at the lane edges and the pins, and the top's
+# idle power rose above its bound (runs 42 to 45). With 45 ps it used 82
+# and the idle power came out at 23.28 mW (run 46).
+set clock_max_skew 45
 set clock_max_slew 45
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10

@@ -1,8 +1,10 @@
 # Deliberate test fault: a broken copy of the top's placed DEF
 #
-# Flips u_lane2 about the x axis (DEF orientation FS, MX) and moves
-# out_data[7] from the south edge to the middle of the east edge. The
-# floorplan check must fail on both (make top-check-floorplan-bad).
+# Flips u_lane2 about the x axis (DEF orientation FS, MX), moves
+# out_data[7] from the south edge to the middle of the east edge, and
+# moves a capture register of lane 3 (gather_r[82], bit 10 of its corr_r)
+# and the out_valid register to the middle of the band. The floorplan
+# check must fail on all four (make top-check-floorplan-bad).
 
 /^DIEAREA/ {
     die_right = $7
@@ -32,11 +34,18 @@ moving && /(FIXED|PLACED) \(/ {
     print "fault: out_data[7] moved to the east edge" > "/dev/stderr"
 }
 
+# Move two boundary registers to the middle of the band
+$1 == "-" && ($2 ~ /^gather_r\\\[82\\\]/ || $2 ~ /^u_out_align_fifo\.out_valid\$/) && /PLACED \(/ {
+    sub(/\( -?[0-9]+ -?[0-9]+ \) [NSEWF]+ ;$/, "( " int(die_right / 2) " " int(die_top * 3 / 4) " ) N ;")
+    registers++
+    print "fault: " $2 " moved to the middle of the band" > "/dev/stderr"
+}
+
 { print }
 
 END {
-    if (!flipped || !moved) {
-        print "fault: no u_lane2 or no out_data[7] found" > "/dev/stderr"
+    if (!flipped || !moved || registers != 2) {
+        print "fault: no u_lane2, no out_data[7] or not both boundary registers found" > "/dev/stderr"
         exit 1
     }
 }
