@@ -736,22 +736,23 @@ was filed. Rows B1 to B4 were found while release 1.6 was built.
        the lane's ``ctrl_*`` inputs.
      - ``make lane-power-breakdown`` (SRAM activity)
    * - B3
-     - Timing-driven placement puts the top's capture registers up to
+     - Timing-driven placement put the top's capture registers up to
        269.1 um from their lane's pins (lane 3) and the demodulator's
        port registers up to 148.2 um from their pins, at the north end of
        the centre channel (run 41), although the plan puts them at the
        lane's edge and at the pins.
      - medium
-     - Open. Regions over the pins (``flow/boundary_regions.tcl``) put
-       every such register within 16.1 um of its pin (run 42), but the
-       clock tree then raised the top's own idle power at 0.909 ns to
-       23.449 mW, above the 23.42 mW that it must not exceed; a higher
-       slew bound, one band a lane and the port registers alone missed
-       too (runs 43 to 45; rxsync specification, Boundary registers and
-       idle power). Every boundary path meets its budget in run 41.
-     - ``make -f checks.mk top-check-floorplan`` reports the farthest
-       capture register of each lane and the farthest port register (not
-       judged while the regions are off)
+     - The global placement stage holds them in regions over their pins
+       (``flow/boundary_regions.tcl``), each run of 24 pins with its own
+       box, and every such register lies within 20 um of its pin. Under
+       the tree's skew bound of 30 ps that raised the top's idle power
+       above its bound in four forms (runs 42 to 45); the top's bound is
+       45 ps since run 46 (rxsync specification, Boundary registers and
+       idle power).
+     - ``make -f checks.mk top-check-floorplan`` (item ``boundary
+       registers``), ``top-check-floorplan-bad``, which moves a capture
+       register of lane 3 and the ``out_valid`` register away, and ``make
+       idle-power-1g1``
    * - B4
      - The specification said that each clock gate's enable is a register
        or a register ORed with the reset, with two exceptions. The gate
@@ -759,8 +760,8 @@ was filed. Rows B1 to B4 were found while release 1.6 was built.
        top; the others take logic up to 18 cells deep.
      - low
      - The specification now gives the report's counts (Clock gate
-       enables). Every enable meets the gate's setup with over 130 ps to
-       spare after routing (run 41), and the enables are left as they
+       enables). Every enable meets the gate's setup with over 100 ps to
+       spare after routing (run 47), and the enables are left as they
        are.
      - ``make -f checks.mk lane-path-classes top-path-classes
        CLASS_STAGE=final`` (gate report)

@@ -130,7 +130,13 @@ The values are those of the lane and the top.
    * - ``clock_max_skew``, ``clock_max_slew``
      - clock tree bounds, ps
      - 30, 45
-     - 30, 45
+     - 45, 45 (30 until run 46)
+   * - ``boundary_registers``, ``capture_band_height``,
+       ``capture_margin``, ``capture_run``, ``port_run``
+     - regions of the boundary registers over their pins (on or off),
+       the band's height and the margin in um, pins a region
+     - (top only)
+     - 1, 5.4, 4.0, 24, 24
    * - ``setup_margin``, ``hold_margin``
      - repair margins after the tree, ps
      - 10, 10
@@ -858,21 +864,24 @@ for your block's own speed grade.
    path, not at its port: rxsync's top had capture registers up to 269.1
    um from their lane pins and its demodulator registers up to 148.2 um
    from their pins, though every path met (run 41). The top's global
-   placement can hold them in regions over their pins
+   placement holds them in regions over their pins
    (``flow/boundary_regions.tcl``, with ``boundary_registers``,
    ``capture_band_height``, ``capture_margin``, ``capture_run`` and
-   ``port_run`` in ``flow/rxsync.tcl``); the floorplan check then holds
-   each within 20 um of its pin, and reports the distances unjudged while
-   the regions are off. Give each run of pins its own box, and let
-   neighbouring boxes meet half way: with overlapping boxes the legalizer
-   gave the shared sites to one region and stopped 349 sites short
-   (DPL-0036). Moving registers moves the logic behind them, so check the
-   spare reach again (rxsync's west grid and its clusters under lanes 1
-   and 2 needed a column more each). Measure idle power too: on rxsync the
-   clock tree put 91 to 105 buffers above its leaves instead of 51, and
-   the top's idle power rose above its bound in every form tried (runs 42
-   to 45), so the regions are off there (rxsync specification, Boundary
-   registers and idle power).
+   ``port_run`` in ``flow/rxsync.tcl``), and the floorplan check holds
+   each within 20 um of its pin. Give each run of pins its own box, and
+   let neighbouring boxes meet half way: with overlapping boxes the
+   legalizer gave the shared sites to one region and stopped 349 sites
+   short (DPL-0036). Moving registers moves the logic behind them, so
+   check the spare reach again (rxsync's west grid and its clusters under
+   lanes 1 and 2 needed a column more each). Measure idle power too: under
+   a skew bound of 30 ps the tree builder, which keeps about 52 ps back
+   for legalizing and routing (CTS-0911 in the tree stage's log), balanced
+   the moved registers with 91 to 105 buffers above its leaves instead of
+   51, and the top's idle power rose above its bound in four forms (runs
+   42 to 45). A bound of 45 ps brought it to 82 buffers and the idle power
+   under its bound (run 46), with setup, hold, clock slew and port skew
+   still met at sign-off (rxsync specification, Boundary registers and
+   idle power).
 
 For rxsync the unchanged RTL met 0.800 ns after the tree at both levels
 (run 38): the lane at +22.6 ps with 27.1% SLVT, the top at +23.1 ps. Two

@@ -470,13 +470,11 @@ flop has 770 ps at 0.800 ns. The lane's own constraints give the top 550
 ps of it and keep 220 ps for the lane, from its pin to its first flop or
 from its last flop to its pin. Use ``rxsync_lane.func.sdc`` only to time
 a lane on its own, since the macro's views already contain both sides.
-The registers behind ``out_*`` and ``sb_*`` and in front of
-``out_ready`` and ``sb_ready`` stand where timing placed them, at the
-north end of the channel between lanes 1 and 2, up to 148.2 um from the
-block's pins (run 41): the 400 ps outside each port hold at every corner
-with these wires inside, but the wire is part of the macro's own arc, not
-a fixed short stub (rxsync specification, Boundary registers and idle
-power).
+The top's capture registers of each lane output stand within 20 um of
+the lane's pin, and the registers behind ``out_*`` and ``sb_*`` and in
+front of ``out_ready`` and ``sb_ready`` within 20 um of the block's pins,
+in the rows between the south edge and lanes 1 and 2 (rxsync
+specification, Lane boundary and Demodulator ports).
 
 Timing across the hierarchy with the netlists and SPEFs of both levels
 read hold inside a lane a few ps worse than the lane's own timing, which

@@ -1099,20 +1099,19 @@ row between its north pins and its logic. Release 1.5's routed lane at
 (run 38). The lane's sign-off configuration holds the 550 ps as the port
 budget of every core and sample port but ``rx_*``.
 
-The plan puts the top's capture registers at the lane's edge, so that a
-lane boundary path is a short wire from the lane's pin into a register
-and the long routes to the combiner run from register to register.
-Release 1.6 does not: timing-driven placement puts them where their
-paths are shortest, and in run 41 the farthest capture register of lane
-0 stands 150.9 um from its pin, of lane 3 269.1 um, of lane 1 30.1 um and
-of lane 2 148.3 um (the floorplan check's ``boundary registers`` lines,
-not judged). Every lane boundary path meets its 550 ps at the top. The
-global placement stage can hold the registers in regions over their pins
-(``flow/boundary_regions.tcl``, ``boundary_registers`` in the top's
-settings), which put every capture register within 16.1 um of its pin
-(run 42), but the clock tree then raised the top's own idle power at
-0.909 ns above release 1.5's figure, which it must not exceed
-(Boundary registers and idle power, below), so the regions are off.
+The top's capture registers stand at the lane's edge, so that a lane
+boundary path is a short wire from the lane's pin into a register and the
+long routes to the combiner run from register to register. Timing-driven
+placement alone put them up to 269.1 um from their pins (lane 3, run 41).
+The global placement stage holds them in regions
+(``flow/boundary_regions.tcl``): the lane's output pins are taken west to
+east in runs of 24, and each run's registers stand in a band 5.4 um high
+along the lane's north edge, over their run of pins, give or take 4 um.
+Every capture register must lie within 20 um of its pin, along x plus
+along y: a run of 24 pins spans about 9.4 um, so the box reaches about 13
+um along the edge and 6.4 um across it. The floorplan check measures each
+register's distance from its pin (``make -f checks.mk
+top-check-floorplan``, item ``boundary registers``).
 
 Demodulator ports
 ~~~~~~~~~~~~~~~~~
@@ -1127,23 +1126,27 @@ still being registered, so the valid/ready rules of the interface hold
 without a combinational path from a ready to the FIFO. With 400 ps outside
 and 30 ps of uncertainty, each of these paths has 370 ps inside the top.
 
-The plan puts these registers at the pins. The pins lie on the south
-edge under lanes 1 and 2. Timing-driven placement puts the registers at
+These registers stand at the pins. The pins lie on the south edge under
+lanes 1 and 2, and the registers in the rows between that edge and the
+lanes (about 3 um), in runs of 24 pins as at the lane edges, within the
+same 20 um of their pins. Timing-driven placement alone had put them at
 the north end of the channel between lanes 1 and 2, up to 148.2 um from
-their pins (run 41), and every port path meets its 370 ps. With regions
-in the rows between the south edge and the lanes, over their pins, they
-stood within 15.5 um (run 42), at the cost in idle power given below.
+the pins (run 41). The long route from the output FIFO down the channel
+now runs into these registers, within a core period.
 
 Boundary registers and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's own idle-listening power at 0.909 ns must not exceed release
-1.5's 23.42 mW, and run 41's layout gives 23.14 mW. Each placement of the
-boundary registers that was tried raised it above that, through the
-clock tree: with the slew bound of 45 ps the tree builder put 91 to 105
-buffers above the leaves, against 51 in run 41, while the leaf buffers
-stayed at 438 to 467, and the tree's idle power rose from 1.73 mW to
-1.99 to 2.33 mW.
+1.5's 23.42 mW, and run 41's layout, with the boundary registers where
+timing put them, gives 23.14 mW. Each placement of the boundary registers
+in regions raised it above that under the clock tree's skew bound of 30
+ps: the tree builder, which keeps about 52 ps of that bound back for what
+legalizing and routing may add, balanced the registers that moved with
+91 to 105 buffers above the leaves, against 51 in run 41, while the leaf
+buffers stayed at 438 to 467, and the tree's idle power rose from 1.73
+mW to 1.99 to 2.33 mW. With a bound of 45 ps (run 46) it used 82, and the
+idle power came out under the bound.
 
 .. list-table::
    :header-rows: 1
@@ -1153,7 +1156,7 @@ stayed at 438 to 467, and the tree's idle power rose from 1.73 mW to
      - Idle power at 0.909 ns
      - Other figures
    * - 41
-     - placed by timing (release 1.6)
+     - placed by timing (release 1.6's first layout)
      - 23.14 mW
      - setup +35.3 ps at sign-off
    * - 42
@@ -1174,11 +1177,15 @@ stayed at 438 to 467, and the tree's idle power rose from 1.73 mW to
      - the demodulator's registers alone in regions
      - 23.486 mW
      - 
+   * - 46
+     - as run 42, with the tree's skew bound at 45 ps instead of 30
+     - 23.28 mW
+     - sign-off's slack, electrical and clocks checks pass: setup +30.4
+       ps, hold +9.8 ps; every project check of the top passes
 
-The idle margin of run 41, 0.28 mW, is smaller than the spread of the
-tree's power between placements of the same netlist (0.26 to 0.59 mW
-above run 41's in runs 42 to 45). The boundary registers stay where
-timing puts them until the tree's power is under control.
+The skew bound is the flow's own setting for the tree builder; sign-off
+judges the tree through setup, hold, clock slew and port skew, and every
+one of them passes with 45 ps.
 
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
@@ -1204,12 +1211,13 @@ their enable straight from a register (15 of the 43 ``clock_gate``
 wrappers and 4 of the 21 gates that synthesis infers); the others take
 logic up to four cells deep, the sample FIFO's 16 entry gates on
 ``clk_sample`` among them, and the closest is the ring's sum gate,
-+169.4 ps (run 41). At the top, 58 of 318 take a register straight (23
-of 31 wrappers, 35 of 287 inferred gates); the closest is the output
-FIFO's bank 1, seven cells deep (+132.0 ps), and the deepest are the
-combiner's metric registers, 18 cells (+143.0 ps). They are left as they
-are, with over 130 ps to spare at every gate after routing: an enable
-from a register one cycle
++169.4 ps (runs 41 and 47). At the top, 58 of 318 take a register
+straight (23 of 31 wrappers, 35 of 287 inferred gates); the closest is
+the output FIFO's bank 0, six cells behind lane 3's ``derot_valid``
+capture register at the lane's edge (+105.2 ps, run 47), and the deepest
+are the combiner's metric registers, 18 cells (+114.4 ps). They are left
+as they are, with over 100 ps to spare at every gate after routing: an
+enable from a register one cycle
 ahead would need a second copy of each enable's logic a cycle earlier,
 and the peak tracker's compare, whose result enables its capture
 registers, must stay within the cycle of the sample that carries the

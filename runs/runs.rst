@@ -674,3 +674,31 @@ The record of each run is in the file named in the last column.
      - — / 28,813
      -
      - release_1.6.rst
+   * - 46
+     - fd3288f (boundary registers in regions, the top's skew bound 45 ps)
+     - top
+     - routed, timing ECO; sign-off's slack, electrical and clocks checks,
+       the checks that give the record's figures, the project's top
+       checks, idle power at 0.909 ns 23.28 mW
+     - — / +30.4
+     - 0
+     - — / +9.8
+     - 0
+     -
+     - — / 28,368
+     - — / 3,850
+     - release_1.6.rst
+   * - 47
+     - 5f2237d (clone of fd3288f, fast-forwarded during the top's
+       sign-off)
+     - lane and top, release 1.6
+     - ``make signoff`` from a clean checkout, in one piece (lane SIGNOFF
+       PASS, top SIGNOFF OPEN on the locked bench's ``registers`` run)
+     - +29.3 / +30.4
+     - 0
+     - +9.2 / +9.8
+     - 0
+     - 0
+     - 25,178 / 28,368
+     - 3,731 / 3,850
+     - release_1.6.rst
