@@ -1182,6 +1182,12 @@ idle power came out under the bound.
      - 23.28 mW
      - sign-off's slack, electrical and clocks checks pass: setup +30.4
        ps, hold +9.8 ps; every project check of the top passes
+   * - 47
+     - run 46's flow from a clean checkout (release 1.6)
+     - 23.28 mW
+     - clock slew at TT 56.0 ps (limit 60), port skew 21.7 ps (limit
+       40); capture registers within 16.1 um, port registers within 15.5
+       um of their pins
 
 The skew bound is the flow's own setting for the tree builder; sign-off
 judges the tree through setup, hold, clock slew and port skew, and every
