@@ -115,6 +115,12 @@ Read-out steps
   of the current stream and the output FIFO has room, whether or not a
   sample arrived. Read-out therefore runs at one sample per frame, faster
   than arrival, and the backlog that builds up during the decision drains.
+  The newest stepped sample is kept back until a stop or the stream's
+  STREAM_LEN end takes it as the stream's last word. While the input pauses,
+  every other stepped sample is read out, and a stop or an ENABLE clear
+  always finds a sample to end the stream with. The lanes' rings serve the
+  newest samples from their bypasses: the even sample that waits for its
+  odd partner, and the odd half of the last word read.
 
 Flush
   An overflow of any lane's sample FIFO flushes all four lanes, returns the
