@@ -326,7 +326,11 @@ accepts a transfer while the logic behind it is in reset.
        completed whole or dropped, registers kept
 
 The full outcome of each reset is given in the interface (rxsync
-interface, Resets).
+interface, Resets), with the cycles around each reset that you must allow
+for: ``out_valid`` and ``sb_valid`` fall only at the third ``clk_core``
+edge of a core reset, the first APB accesses after its release end with
+``pslverr``, and samples of the first 16 ``clk_sample`` cycles after a core
+or sample reset may be dropped.
 
 Scan and test mode
 ------------------

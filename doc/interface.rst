@@ -21,7 +21,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 1.25 GHz (1.1 GHz up to release 1.5)
+     - core clock, 1.25 GHz
    * - ``clk_sample``
      - in
      - 1
@@ -197,12 +197,8 @@ sideband register). The start latency is therefore the number of cycles from
 the rise of ``sb_valid`` for the start word to the first cycle in which
 ``out_valid`` and ``out_first`` are high, plus 12, and it must not exceed 30.
 
-Every latency in this document is counted in core cycles. Release 1.6
-raises the core clock from 1.1 GHz to 1.25 GHz and changes none of them:
-the start word still comes 12 cycles after the fine-CFO sum, the start
-latency is at most 30 cycles (13 in the bench's packets), and the lane's
-``corr_valid`` and ``derot_valid`` keep their latencies. A read-out word
-every three core cycles is now 417 MS/s a chain.
+Every latency in this document is counted in core cycles. A read-out word
+every three core cycles is 417 MS/s a chain at 1.25 GHz.
 
 Read-out runs at one word every three core cycles while the ring holds unread
 samples and the output FIFO (512 words) has room. If ``out_ready`` stays low
@@ -245,7 +241,9 @@ Registers
 ---------
 
 APB4, 32 bits, byte addresses. Unlisted addresses read 0 and ignore writes,
-with no error. ``pstrb`` is honoured per byte on RW registers.
+with no error. Bits outside a register's fields read 0 and ignore writes.
+``pstrb`` is honoured per byte on RW registers and on the W1C bits of
+STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +286,9 @@ with no error. ``pstrb`` is honoured per byte on RW registers.
      - REF_OFFSET
      - RW
      - model's choice
-     - bits 9:0, offset of the reference into the long symbol
+     - bits 9:0, offset of the reference into the long symbol; it must
+       leave the peak window closed before the fine-CFO window opens (rxsync
+       specification, Cross-correlation and fine timing)
    * - 0x018
      - WINDOW
      - RW
@@ -298,7 +298,7 @@ with no error. ``pstrb`` is honoured per byte on RW registers.
      - BACKOFF
      - RW
      - 16
-     - bits 6:0; a write above 64 stores 64
+     - bits 6:0; a value above 64 in bits 6:0 stores 64
    * - 0x020
      - STREAM_LEN
      - RW
@@ -318,22 +318,24 @@ with no error. ``pstrb`` is honoured per byte on RW registers.
      - COARSE
      - RO
      - 0
-     - bits 15:0, coarse angle of the last plateau
+     - bits 15:0, coarse angle of the last plateau whose edge was found,
+       also when that packet was then abandoned; a plateau without an edge
+       leaves it unchanged
    * - 0x034
      - STAT_PLATEAU
      - RW
      - 0
-     - bits 15:0, plateaus found (from release 1.2)
+     - bits 15:0, plateaus found
    * - 0x038
      - STAT_START
      - RW
      - 0
-     - bits 15:0, starts decided (from release 1.2)
+     - bits 15:0, starts decided
    * - 0x03C
      - STAT_MISS
      - RW
      - 0
-     - bits 15:0, plateaus that ended without a start (from release 1.2)
+     - bits 15:0, plateaus that ended without a start
    * - 0x100 + 4w
      - REF[w]
      - RW
@@ -351,11 +353,9 @@ then changes nothing, a read returns 0.
 Detection statistics
 ~~~~~~~~~~~~~~~~~~~~
 
-The three statistics counters exist from release 1.2 on, and from release
-1.3 on they are part of the RTL. In release 1.1 their addresses are
-unlisted and read 0. Firmware reads them to set THRESH
-and MIN_POWER in the field, where false alarms and missed packets trade
-against each other.
+Firmware reads the three statistics counters to set THRESH and MIN_POWER
+in the field, where false alarms and missed packets trade against each
+other.
 
 Each counter counts one kind of change of the control's state register
 (STATUS.STATE). The counters compare the state register with its value of
@@ -392,31 +392,14 @@ result STAT_PLATEAU = STAT_START + STAT_MISS holds whenever the control has
 been in idle, search or stream since the cycle before, provided no counter
 has stopped at 0xFFFF or been written since the last core reset.
 
-A plateau test that is in flight at a flush can still start a plateau
-after it. The flush begins in the core cycle in which the control sees the
-synchronized sample reset or a lane's overflow flag. At the end of that
-cycle the control returns to search (to idle if ENABLE is clear), and the
-flush signal to the lanes and the combiner rises in the next cycle. A
-plateau test result presented in the flush cycle is lost, and results of
-later cycles are cleared while the flush lasts. The result presented in the
-cycle after the flush cycle was registered before the flush rose, and the
-control, now in search, acts on it: if it passes, the control enters
-plateau and STAT_PLATEAU counts one more. This can happen only in one phase
-of the three-cycle frame, on a frame that carried a sample step, whatever
-the state before the flush. The next plateau test comes from a sample
-written after the flush, when the fill counter still holds P at zero, so
-that test fails and STAT_MISS counts the plateau. Until that sample arrives,
-STATE reads plateau and STAT_PLATEAU exceeds STAT_START + STAT_MISS by one.
-Release 1.3 behaves this way.
-
-Release 1.4 drops that result. The control ignores the plateau test while
-the flush signal is high, from the cycle after the flush cycle to the end of
-the flush, so no plateau starts from a result registered before the flush.
+A flush drops the plateau test in flight. The flush begins in the core
+cycle in which the control sees the synchronized sample reset or a lane's
+overflow flag. At the end of that cycle the control returns to search (idle
+with ENABLE clear), and it ignores the plateau test until the flush ends.
 After any flush, whether from ``rst_sample_n``, a sample FIFO overflow or a
-core reset, the control reads search (idle with ENABLE clear), and
-STAT_PLATEAU = STAT_START + STAT_MISS holds whenever STATE reads idle or
-search, under the same provisos as above. Nothing else differs between the
-two releases.
+core reset, the control therefore reads search (idle with ENABLE clear),
+and STAT_PLATEAU = STAT_START + STAT_MISS holds whenever STATE reads idle or
+search, under the same provisos as above.
 
 Bits 15:0 hold the count and bits 31:16 read 0. A count stops at 0xFFFF. A
 write loads bits 15:0 with ``pstrb`` honoured per byte, so firmware clears a
@@ -442,6 +425,13 @@ Where requests meet
        so write them with ENABLE clear
    * - BACKOFF written while a start is pending
      - the value in force at the decision is used
+   * - STREAM_LEN written during a stream
+     - taken at once; the stream ends by STREAM_LEN only if its count of
+       samples has not yet reached the new value, else it runs until a stop,
+       an overrun or a flush
+   * - ENABLE set while a flush lasts (also in the flush that a core reset
+       starts)
+     - the control leaves idle when the flush ends
    * - ``out_ready`` low
      - the output FIFO fills, then read-out waits, then the stream ends by
        overrun as above
@@ -481,8 +471,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
      - every core register and the control return to their reset values;
-       ``out_valid`` and ``sb_valid`` low; the sample FIFOs' write sides are
-       held flushed (``rx*`` data are dropped); APB accesses end with
+       ``out_valid`` and ``sb_valid`` low from the third ``clk_core`` edge
+       after ``rst_core_n`` falls; the sample FIFOs' write sides are held
+       flushed (``rx*`` data are dropped); APB accesses end with
        ``pslverr``; the reference taps and the three statistics counters
        read 0
    * - ``rst_sample_n``
@@ -500,6 +491,26 @@ No port accepts a transfer while the logic behind it is in reset.
 The lengths are counted after the clock of the reset's own domain is running.
 Each covers the two-stage synchronizer, the distribution stages to the lanes,
 the handshake across the domain boundary and the open clock gates.
+
+Until ``out_valid`` and ``sb_valid`` fall at the third ``clk_core`` edge of
+a core reset, they keep their state. A word taken at one of those three
+edges during a stream is a word of that stream, which then ends without an
+end word. At power-up their state is random, so the demodulator must not
+take words before the block's first core reset has lasted three cycles.
+
+After the release of ``rst_core_n``, the core's ready flag passes the reset
+synchronizer, two distribution stages and one register, then the two-stage
+synchronizer into ``pclk``. An access whose setup phase ends at the first or
+second ``pclk`` edge after the release ends with ``pslverr``, one that ends
+at the third may, and from the fourth edge on every access completes.
+
+Samples presented in the first 16 ``clk_sample`` cycles after the release
+of ``rst_core_n`` or ``rst_sample_n`` may be dropped, at least the first
+four. The lanes' write sides leave reset through the synchronizer, two
+distribution stages and the lane's input register, and they stay flushed
+until the flush handshake that each of the two resets starts has
+completed. From the 17th cycle on every sample is taken, so a front end
+that starts a packet at the release loses its first samples.
 
 Lane ports
 ----------

@@ -5,7 +5,7 @@ rxsync is the L-STF/L-LTF synchronizer of a four-chain Wi-Fi 7 client
 receiver with 320 MHz channels. It finds the start of a legacy preamble,
 estimates timing and carrier frequency offset (CFO) on the L-STF, refines both
 on the L-LTF, and streams time-aligned, derotated samples of all four chains
-to the demodulator. It is built on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C.
+to the demodulator. It is built on ASAP7 for 1.25 GHz at SS, 0.63 V, 100 C.
 
 The ports and registers that you see from outside are specified in the
 interface document (Interface, all sections). This document gives the
@@ -55,7 +55,7 @@ Clocks and modes
      - Contents
    * - core
      - ``clk_core``
-     - 0.909 ns
+     - 0.800 ns
      - 10 ns
      - all processing, every SRAM, the register file
    * - sample
@@ -71,8 +71,8 @@ Clocks and modes
 
 The three clocks are asynchronous to each other. Every crossing is a
 synchronizer, a Gray-coded pointer or a request and acknowledge pair, and is
-bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of at
-most 0.9 ns with ``set_false_path -hold``. No clock groups and no multicycle
+bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of
+0.8 ns with ``set_false_path -hold``. No clock groups and no multicycle
 paths are used. Setup uncertainty is 30 ps and hold uncertainty 8 ps in every
 clock, with 5% OCV derates, early and late, on cells and nets.
 
@@ -191,11 +191,12 @@ Plateau and coarse timing (top)
   bits a component) and the result of the same test with THRESH_EDGE in
   place of THRESH_PLATEAU, taken with the THRESH_EDGE in force when the
   entry is written. After at least 512 plateau samples in a row, the first
-  sample below the plateau test is the fall. From the fall, the control
-  reads the history backward (at most 255 entries, one a frame, with the
-  history writes held) and takes as the edge E the latest sample that
-  passed the edge test. If none did, the control returns to search. In the
-  L-STF the metric falls as ``(1 - j/256)^2`` for j samples after its end,
+  sample below the plateau test is the fall. The control then reads the
+  history backward from fall - 1 down to fall - 255, one entry a frame with
+  the history writes held, and takes as the edge E the latest sample that
+  passed the edge test. The fall itself is no candidate. If none passed,
+  the control returns to search. In the L-STF the metric falls as
+  ``(1 - j/256)^2`` for j samples after its end,
   so E lies a few samples after the true end at the default THRESH_EDGE of
   230 (3 to 6 samples at 25 dB in the model). The plateau metric is about
   ``(SNR / (SNR + 1))^2``, 0.83 at 10 dB, so THRESH_EDGE must be set below
@@ -217,11 +218,21 @@ Cross-correlation and fine timing (lane and top)
   T1 + REF_OFFSET + XCORR_TAPS - 1, where T1 is the first sample of the
   first long symbol, and about E + 499 + REF_OFFSET + XCORR_TAPS - 1 from
   the coarse edge. The search window is centred at
-  E + 512 - 13 + REF_OFFSET + XCORR_TAPS - 1 with a half-width of WINDOW
-  samples (default 64). The peak tracker compares and captures the
-  combined power and its sample index in one cycle, and the peak is
-  confirmed when the window closes. The decided T1 is the peak index less
-  REF_OFFSET + XCORR_TAPS - 1.
+  C = E + 512 - 13 + REF_OFFSET + XCORR_TAPS - 1 with a half-width of
+  WINDOW samples (default 64), so it holds the 2 WINDOW + 1 samples from
+  C - WINDOW to C + WINDOW. The peak tracker compares and captures the
+  combined power and its sample index in one cycle, the first of equal
+  largest powers wins, and the peak is confirmed when the window closes.
+  The decided T1 is the peak index less REF_OFFSET + XCORR_TAPS - 1.
+
+  The window must close before the fine-CFO window opens at T1 + 1024.
+  With 32 samples allowed for the decision after the window's last sample,
+  this holds wherever the peak falls in the window while
+  REF_OFFSET + XCORR_TAPS - 1 + 2 WINDOW stays below 992 (893 at the
+  reset values). For a peak at the window centre,
+  REF_OFFSET + XCORR_TAPS - 1 + WINDOW must stay below 992. Beyond that
+  the start may be decided on a partial fine sum, and start and theta are
+  undefined.
 
 Fine CFO (lane and top)
   Over the first 384 samples of the second long symbol (T2 = T1 + 1024),
@@ -292,7 +303,8 @@ channel, from the noise.
 
    * - Result
      - Tolerance
-   * - start index, 25 dB, earliest path strongest
+   * - start index, 25 dB, the earliest delay carrying at least 25% more
+       power than any other
      - exact (T1 - BACKOFF)
    * - theta, bits 15 to 0
      - exact: the angle of the combined fine sum formed from the input
