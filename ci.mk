@@ -10,7 +10,7 @@ ci-function:
 	@echo "ci: function checks of rxsync"
 	$(SIGNOFF) run signoff/rxsync.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync
 	@echo "ci: function checks of rxsync_lane"
-	$(SIGNOFF) run signoff/rxsync_lane.toml --only lock,design,bench --out $(CI_OUT)/ci_rxsync_lane
+	$(SIGNOFF) run signoff/rxsync_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync_lane
 
 # Constraints and taps before routing, each level on its placed DEF
 ci-early: $(LANE)/place.odb $(TOP)/place.odb
