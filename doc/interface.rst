@@ -175,15 +175,6 @@ overrun or a flush (sample reset or sample FIFO overflow) has no word with
 ``out_last``; its end word on the sideband gives the reason and the number
 of samples sent.
 
-Read-out holds the newest stepped sample back until a stop or the STREAM_LEN
-end takes it. While ``rx*_valid`` stays low, every sample up to the one
-before the newest stepped sample is therefore read out, and a sample of each
-chain that is still below the lanes' step threshold waits for more input. A
-stop or an ENABLE clear then ends the stream without further input: with
-``out_ready`` and ``sb_ready`` high, the word with ``out_last`` and the end
-word (reason stop) appear within 64 core cycles of the end of the write's
-access phase.
-
 When a new start is decided, every word still in the output FIFO is
 discarded, except the word shown on ``out_data`` while ``out_valid`` is high,
 which stays until taken. The new stream's first word follows it. With
@@ -201,7 +192,14 @@ Every latency in this document is counted in core cycles. A read-out word
 every three core cycles is 417 MS/s a chain at 1.25 GHz.
 
 Read-out runs at one word every three core cycles while the ring holds unread
-samples and the output FIFO (512 words) has room. If ``out_ready`` stays low
+samples and the output FIFO (512 words) has room, and it holds the newest
+stepped sample back until a stop or the STREAM_LEN end takes it. While
+``rx*_valid`` stays low, every stepped sample but the newest is therefore
+read out, and samples still below the lanes' step threshold wait for more
+input. A stop or an ENABLE clear ends the stream without further input:
+with ``out_ready`` and ``sb_ready`` high, the word with ``out_last`` and the
+end word (reason stop) appear within 64 core cycles of the end of the
+write's access phase. If ``out_ready`` stays low
 until the ring would be overrun (1,536 samples unread), the stream ends with
 an end word of reason overrun, RING_OVR is set, and the control re-arms.
 
