@@ -167,8 +167,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Pad only the ends below the margin. Without -hold_missed_only the repair
 # also pads ends that just meet it, and the scan shift paths, hundreds of
-# them a few ps above the margin, took over 700 buffers in one pass.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+# them a few ps above the margin, took over 700 buffers in one pass. Keep
+# the setup margin too, or pads on an SRAM address path eat its setup.
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 optimize_mirroring
 check_placement -verbose
