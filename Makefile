@@ -505,7 +505,6 @@ handoff-bad: handoff-bad-lef handoff-bad-liberty handoff-bad-sdc handoff-bad-spe
 # The flow's part of continuous integration: the lane through placement,
 # proved equal to its RTL
 ci-flow: lane-place lane-equiv
-ci: ci-flow
 
 clean-lane:
 	rm -rf $(LANE)

@@ -3,14 +3,18 @@
 SIGNOFF ?= signoff
 CI_OUT = $(BUILD)/signoff
 
-.PHONY: ci-function ci-early ci-checks
+.PHONY: ci-function ci-function-top ci-function-lane ci-layout ci-early ci-checks
 
-# Bench, coverage and mutants on the RTL of both levels
-ci-function:
+# Bench, coverage and mutants on the RTL of each level
+ci-function-top:
 	@echo "ci: function checks of rxsync"
-	$(SIGNOFF) run signoff/rxsync.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync
+	$(SIGNOFF) run signoff/rxsync.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync -j 8
+
+ci-function-lane:
 	@echo "ci: function checks of rxsync_lane"
-	$(SIGNOFF) run signoff/rxsync_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync_lane
+	$(SIGNOFF) run signoff/rxsync_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_rxsync_lane -j 3
+
+ci-function: ci-function-top ci-function-lane
 
 # Constraints and taps before routing, each level on its placed DEF
 ci-early: $(LANE)/place.odb $(TOP)/place.odb
@@ -23,7 +27,14 @@ ci-early: $(LANE)/place.odb $(TOP)/place.odb
 ci-checks: lane-check-floorplan check-floorplan-bad top-check-floorplan top-check-floorplan-bad xprop xprop-bad \
            bench-probe bench-probe-bad bench-probe-pending-bad lane-check-spares-place check-spares-bad
 
-ci: tools-check ci-function ci-flow ci-early ci-checks
+# The flow and the project's checks on its layouts, one after the other
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 ci-flow ci-early ci-checks
+
+# The two levels' function checks run beside the layout steps, each
+# printing its lines when it ends, so that CI stays near its time budget
+ci: tools-check
+	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-function-top ci-function-lane ci-layout
 	@echo "ci: 4 passed, 0 failed"
 
 # Whole sign-off of both levels from a clean checkout, and the project's
