@@ -403,6 +403,8 @@ FIT = $(BUILD)/fit
 FIT_LEAST_WIRE = 20000
 FIT_LEAST_SHARE = 1.0
 FIT_TOLERANCE = 5.0
+# Levels that the fit may rewrite
+FIT_LEVELS = rxsync_lane rxsync
 
 .PHONY: fit-layer-rc
 
@@ -420,9 +422,8 @@ endef
 
 fit-layer-rc: draws flow/check_rc.tcl flow/fit_layer_rc.py
 	@mkdir -p $(FIT)
-	$(call fit_tables,rxsync_lane)
-	$(call fit_tables,rxsync)
-	for level in rxsync_lane rxsync; do \
+	$(foreach level,$(FIT_LEVELS),$(call fit_tables,$(level));)
+	for level in $(FIT_LEVELS); do \
 	  python3 flow/fit_layer_rc.py --level $$level --kit-rc $(DRAWS)/seed$(firstword $(DRAW_SEEDS))/tech/rc.tcl \
 	    --least-wire $(FIT_LEAST_WIRE) --least-share $(FIT_LEAST_SHARE) \
 	    --output flow/$$level.layer_rc.tcl --tolerance $(FIT_TOLERANCE) \
