@@ -6,12 +6,12 @@
 # pins, with the readies going into registers there. Timing-driven
 # placement alone put capture registers up to 269.1 um from their lane's
 # pins, and the demodulator registers at the north end of the centre
-# channel, up to 148.2 um from the pins (run 41). With the regions on (boundary_registers), the floorplan
-# check holds each within 20 um of its pin (boundary_reach in
-# flow/check_floorplan.tcl). rxsync keeps them off, since every form tried
-# raised the top's idle power above its bound (runs 42 to 45). Sourced
-# by the global placement stage before it places; the regions stay in the
-# database, so that every later placement keeps the registers in them.
+# channel, up to 148.2 um from the pins (run 41). With the regions on
+# (boundary_registers), the floorplan check holds each within 20 um of its
+# pin (boundary_reach in flow/check_floorplan.tcl). Sourced by the global
+# placement stage before it places. The lanes' regions stay in the
+# database, so that every later placement keeps the registers in them; the
+# clock tree stage opens the demodulator's regions to its buffers.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

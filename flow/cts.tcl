@@ -48,6 +48,65 @@ foreach inst [macro_instances] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree, [llength [lsearch -all -index 2 -not $srams {}]] with their clock gates"
 
+# Open the demodulator's regions to the tree, and set the clock gates of
+# the port registers beside them
+#
+# The legalizer keeps every cell outside a region's group out of the
+# region, so the tree's buffers and the gates of the port registers stood
+# outside the rows that the registers fill, and one group of seven out_data
+# registers was clocked through a gate 49 um away and a buffer beside it,
+# 40 ps behind the other port registers, over the port skew that sign-off
+# allows (run 51). The regions have placed the registers by now, and the
+# later stages move them only to legalize. Each gate whose every register
+# is a port register goes to their centroid.
+if {[info exists boundary_registers] && $boundary_registers} {
+    set opened 0
+    foreach region [$block getRegions] {
+        if {![regexp {^demodulator[0-9]+$} [$region getName]]} continue
+        foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+        odb::dbRegion_destroy $region
+        incr opened
+    }
+    puts "cts: $opened regions of the demodulator ports opened"
+
+    source [file join [file dirname [info script]] boundary_trace.tcl]
+    set port_registers [dict create]
+    foreach pin [boundary_port_pins $block $units] {
+        foreach register [lindex $pin 3] { dict set port_registers [$register getName] 1 }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] eq "NULL"} continue
+        set sinks {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend sinks [$iterm getInst]
+        }
+        if {![llength $sinks]} continue
+        set all_ports 1
+        set sum_x 0
+        set sum_y 0
+        foreach sink $sinks {
+            if {![dict exists $port_registers [$sink getName]]} { set all_ports 0; break }
+            lassign [$sink getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {!$all_ports} continue
+        lassign [$inst getLocation] old_x old_y
+        set new_x [expr {$sum_x / [llength $sinks]}]
+        set new_y [expr {$sum_y / [llength $sinks]}]
+        $inst setLocation $new_x $new_y
+        incr moved
+        puts [format "cts: %s beside its %d port registers, moved %.1f um" [$inst getName] [llength $sinks] \
+            [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($units)}]]
+    }
+    puts "cts: $moved clock gates of port registers set beside them"
+    detailed_placement
+}
+
 # Build the trees of every clock
 #
 # The tree builder takes a hardened block's clock pin with the tree delay
