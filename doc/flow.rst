@@ -687,7 +687,7 @@ take the slack below zero.
      -
    * - clock tree
      - ``setup_margin``, 10 ps
-     - ``hold_margin``, 10 ps, missed ends only
+     - ``hold_margin``, 10 ps, missed ends only, keeping ``setup_margin``
      -
    * - global route
      - 10 ps
@@ -881,7 +881,15 @@ for your block's own speed grade.
    42 to 45). A bound of 45 ps brought it to 82 buffers and the idle power
    under its bound (run 46), with setup, hold, clock slew and port skew
    still met at sign-off (rxsync specification, Boundary registers and
-   idle power).
+   idle power). A region keeps every other cell out, the tree's buffers
+   and the port registers' clock gates too, so the tree stage removes the
+   demodulator's regions before it builds and sets each gate whose every
+   register is a port register at their centroid. Before that, one group
+   of seven out_data registers was clocked through a gate 49 um away and a
+   buffer at the region's far edge, 52.8 ps from the port registers' mean
+   against sign-off's port skew of 40 ps (run 51). The lanes' capture
+   regions stay: opening them as well moved the placement enough to leave
+   one of the top's 200 worst paths 7.23% off extraction (run 53).
 
 For rxsync the unchanged RTL met 0.800 ns after the tree at both levels
 (run 38): the lane at +22.6 ps with 27.1% SLVT, the top at +23.1 ps. Two

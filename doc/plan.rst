@@ -1209,7 +1209,11 @@ idle power came out under the bound.
 
 The skew bound is the flow's own setting for the tree builder; sign-off
 judges the tree through setup, hold, clock slew and port skew, and every
-one of them passes with 45 ps.
+one of them passes with 45 ps. The port registers' clocks stay within the
+port skew only with the tree's buffers and the registers' clock gates
+among them, which the demodulator's regions keep out, so the tree stage
+opens those regions before it builds and sets each gate of port registers
+at their centroid (the flow guide, step 7).
 
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
