@@ -1,20 +1,20 @@
 name,figure,value
 rxsync,bench_readout_cycles_per_sample,3
 rxsync,bench_start_latency_cycles,13
-rxsync,cell_area_um2,3849.72
+rxsync,cell_area_um2,3799.61
 rxsync,core_area_um2,97306.5
 rxsync,die_area_um2,98781.7
 rxsync,excepted_endpoints,292
 rxsync,exceptions,20
-rxsync,hold_slack_ns,0.009843
+rxsync,hold_slack_ns,0.006613
 rxsync,max_delays_ns,0.8
 rxsync,own_logic_power_mw,5.73157
 rxsync,period_ns,0.8
-rxsync,power_mw,175.167
-rxsync,setup_slack_ns,0.030368
-rxsync,synth_cells,22029
-rxsync,timed_endpoints,20949
-rxsync,wire_length_um,289648
+rxsync,power_mw,175.084
+rxsync,setup_slack_ns,0.036922
+rxsync,synth_cells,21971
+rxsync,timed_endpoints,20953
+rxsync,wire_length_um,294849
 rxsync_flush,bench_readout_cycles_per_sample,3
 rxsync_flush,bench_start_latency_cycles,13
 rxsync_flush,cell_area_um2,3729.68
