@@ -652,8 +652,8 @@ was filed. Rows B1 to B4 were found while release 1.6 was built.
      - The top bench's ``--seed 2`` draw catches 24 of 30, below the bar of
        26.
      - medium
-     - It stays listed. Release 1.6 runs both draws again, and the top's
-       draws cannot be judged at 0.800 ns (B1).
+     - It stays listed. At 0.800 ns the top's sign-off draw catches 27 of
+       30 (release 1.6.1); its ``--seed 2`` draw was not run to the end.
      - testbench document, Mutants of release 1.6
    * - R5
      - 415 top repeaters stand outside every spare region (316 in release
@@ -719,10 +719,10 @@ was filed. Rows B1 to B4 were found while release 1.6 was built.
        at -24).
      - high
      - None in the design, which takes the access at the first ``pclk``
-       edge that shows it. The run stays in, listed in signoff/pending
-       for each check that runs it, and the top is not signed off. A copy
-       of the bench outside the repository with the ``pclk`` window
-       narrowed to 0.05 to 0.35 ns passes the run on release 1.6's RTL.
+       edge that shows it. Once the top bench left the lock, its trials
+       count their cycles from the ``pclk`` edge that samples the write,
+       with every trial and check kept, and the run passes at 0.800 ns
+       (release 1.6.1).
      - sign-off ``bench``, ``gatesim`` and ``mutants`` of ``rxsync``, and
        ``make bench-probe`` (testbench document, Writes that meet a count)
    * - B2

@@ -1206,6 +1206,13 @@ idle power came out under the bound.
      - clock slew at TT 56.0 ps (limit 60), port skew 21.7 ps (limit
        40); capture registers within 16.1 um, port registers within 15.5
        um of their pins
+   * - 54, 55
+     - as run 47, with the mended RTL, the demodulator's regions opened to
+       the tree and the port registers' clock gates beside them (release
+       1.6.1)
+     - 23.24 mW
+     - sign-off's clocks check passes, port skew met; boundary registers
+       within 15.7 um of their pins
 
 The skew bound is the flow's own setting for the tree builder; sign-off
 judges the tree through setup, hold, clock slew and port skew, and every

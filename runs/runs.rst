@@ -476,7 +476,8 @@ The record of each run is in the file named in the last column.
    * - 30
      - 7961838
      - lane and top, SRAM clock gating
-     - routed; lane sign-off (its record failed on release 1.4's figures); top power check alone
+     - routed; lane sign-off (its record failed on release 1.4's figures);
+       top power check alone
      - +25.1 / +55.7
      - 0
      - +9.3 / +7.4
@@ -524,7 +525,8 @@ The record of each run is in the file named in the last column.
    * - 34
      - 84e292c
      - lane and top
-     - routed, hand-off; lane sign-off PASS; project checks: top outline and top M5 layer RC missed
+     - routed, hand-off; lane sign-off PASS; project checks: top outline and
+       top M5 layer RC missed
      - +29.7 / +32.3
      - 0
      - +9.4 / +10.0
@@ -548,7 +550,8 @@ The record of each run is in the file named in the last column.
    * - 36
      - 6641f2d
      - lane and top
-     - routed, hand-off, whole sign-off of both levels with --record, every project check, mutants with --seed 2
+     - routed, hand-off, whole sign-off of both levels with --record, every
+       project check, mutants with --seed 2
      - +26.3 / +26.6
      - 0
      - +9.6 / +10.1
@@ -702,3 +705,93 @@ The record of each run is in the file named in the last column.
      - 25,178 / 28,368
      - 3,731 / 3,850
      - release_1.6.rst
+   * - 48
+     - 1a03e7f (mended RTL, release 1.6's flow)
+     - top
+     - routed; project top checks, idle power at 0.909 ns 23.345 mW; stage
+       margin missed (+4.2 ps after the tree, +34.3 routed)
+     - — / +34.3
+     - 0
+     - — / +5.8
+     - 0
+     - 0
+     - — / 28,275
+     - — / 3,860
+     - release_1.6.1.rst
+   * - 49
+     - 280290a (the tree stage's hold repair keeps the setup margin)
+     - lane and top
+     - routed; top stage margin met (+32.9 / +38.2 ps), idle 23.405 mW; top
+       layer RC M4 capacitance 9.4% off (limit 8%)
+     - +29.5 / +38.2
+     - 0
+     - +9.3 / +10.0
+     - 0
+     - 0
+     - 25,176 / 28,753
+     - 3,731 / 3,887
+     - release_1.6.1.rst
+   * - 50
+     - 280290a with round one of the top's layer RC fit
+     - top
+     - routed; M6 capacitance 8.5% off extraction
+     - — / +17.8
+     - 0
+     - — / +10.1
+     - 0
+     - 0
+     - — / 28,000
+     - — / 3,820
+     - release_1.6.1.rst
+   * - 51
+     - fd02177 (round two of the top's layer RC fit)
+     - top
+     - routed; layer RC 3.0% / 2.34%, idle 23.258 mW; sign-off's clocks
+       check fails on port skew 52.8 ps (limit 40)
+     - — / +35.4
+     - 0
+     - — / +9.5
+     - 0
+     - 0
+     - — / 27,936
+     - — / 3,829
+     - release_1.6.1.rst
+   * - 52
+     - fd02177 with the port registers' gates moved into the demodulator's
+       regions (uncommitted)
+     - top
+     - routed; port skew 42.0 ps at sign-off
+     - — / +45.1
+     - 0
+     - — / +10.1
+     - 0
+     - 0
+     - — / 28,215
+     - — / 3,845
+     - release_1.6.1.rst
+   * - 53
+     - as run 52 with every boundary region opened before the tree
+       (uncommitted)
+     - top
+     - routed; one of 200 paths 7.23% off extraction (limit 5%)
+     - — / +22.5
+     - 0
+     - — / +5.7
+     - 0
+     - 0
+     - — / 27,928
+     - — / 3,816
+     - release_1.6.1.rst
+   * - 54
+     - 4a5f3b6 (the demodulator's regions opened before the tree)
+     - top
+     - routed; sign-off's layout, timing, power and IR checks pass (port
+       skew met), idle 23.239 mW, layer RC 4.7% / 3.25%
+     - — / +34.7
+     - 0
+     - — / +6.5
+     - 0
+     - 0
+     - — / 27,558
+     - — / 3,800
+     - release_1.6.1.rst
