@@ -13,7 +13,7 @@ specification and the interface (rxsync specification, all sections;
 rxsync interface, all sections). This document gives what you need to
 place, feed, clock, reset, test and time the macro in the chip.
 
-This document describes release 1.6, which clocks the core at 1.25 GHz
+This document describes release 1.6.1, which clocks the core at 1.25 GHz
 (rxsync specification, Release 1.6: a 1.25 GHz speed grade). It holds the
 statistics registers of release 1.2, the spare cells of release 1.3 and
 the clock gates of release 1.5. The outline and the pins are those of
@@ -154,9 +154,8 @@ the 2.5% allowed on each rail, each lane keeps 0.5%, measured from the
 points where the top's M8 straps cross its M5 straps, and the top keeps
 2.0%, measured from the M9 feed points to the lanes' M5 pins and the band's
 rails. The 2.5% starts at the M9 feed points, so the chip's own grid above
-them needs a budget of its own. Release 1.6 meets both shares: at
-sign-off in run 47 the lane drops 0.35% on VDD and 0.39% on VSS, the top
-0.69% and 0.72%.
+them needs a budget of its own. Release 1.6.1 meets both shares: at
+sign-off in run 55 the lane drops 0.39%, the top 0.92% on VDD and 0.64% on VSS.
 
 The drop rests on the sign-off power of each lane and on the
 specification's SRAM estimates: 4 mW for each 256x32 and 256x64 SRAM and
@@ -166,7 +165,7 @@ Power at TT
 ~~~~~~~~~~~
 
 Sign-off's power check at TT on each level's bench run ``workload``, at
-1.25 GHz (run 47, release 1.6; runs/release_1.6.rst):
+1.25 GHz (run 55, release 1.6.1; runs/release_1.6.1.rst):
 
 .. list-table::
    :header-rows: 1
@@ -181,16 +180,16 @@ Sign-off's power check at TT on each level's bench run ``workload``, at
        4.19, logic 4.38, clock tree and gates 1.45; leakage
        0.72
    * - ``rxsync``, the block
-     - 175.17 mW
-     - four lanes at 37.68 mW each, the top's own 24.45 mW: SRAMs
-       18.72 (18.0 fixed), flops 2.10, logic 1.18, clock tree
-       and gates 2.45
+     - 175.08 mW
+     - four lanes at 37.68 mW each, the top's own 24.38 mW: SRAMs
+       18.72 (18.0 fixed), flops 2.08, logic 1.18, clock tree
+       and gates 2.40
 
 The lane's figure comes from the lane bench, whose read start, angle and
 configuration inputs change at random; in the chip they hold steady, so
 a lane there draws a little less. The top's own power while it listens
-to noise is 23.56 mW at 1.25 GHz and 23.28 mW with the core at 1.1 GHz
-(run 47). The SRAM figures rest on the SRAM Liberty, which charges every
+to noise is 23.52 mW at 1.25 GHz and 23.24 mW with the core at 1.1 GHz
+(run 54, whose layouts run 55 rebuilt byte for byte). The SRAM figures rest on the SRAM Liberty, which charges every
 clock edge in full; a real SRAM draws less while disabled.
 
 Every SRAM's clock passes its own clock gate, open only in the cycles of

@@ -795,3 +795,16 @@ The record of each run is in the file named in the last column.
      - — / 27,558
      - — / 3,800
      - release_1.6.1.rst
+   * - 55
+     - 40d8ba1 (release 1.6.1)
+     - lane and top
+     - ``make signoff`` from a clean checkout: both levels SIGNOFF PASS,
+       the lane also with ``--release``; layouts equal to run 54's
+     - +29.6 / +36.9
+     - 0
+     - +9.3 / +6.6
+     - 0
+     - 0
+     - 25,176 / 27,558
+     - 3,731 / 3,800
+     - release_1.6.1.rst
